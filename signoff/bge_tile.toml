@@ -1,0 +1,39 @@
+include = "signoff/bge_tile.limits.toml"
+design = "designs/bge_tile.json"
+
+[files]
+synth = "build/bge_tile/synth.v"
+odb = "build/bge_tile/final.odb"
+gds = "build/bge_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bge_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bge_tile_shift.sdc"]
+
+# tile ports: outputs leave by 20% of the period, inputs use up to 80%, 50 ps input hold window
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.050, 0.250]
+output_ns = [0.0, 1.000]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# every port in scan shift, at 100 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis"
