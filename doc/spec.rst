@@ -192,7 +192,7 @@ first data gradient           R to R + 20 + ``PE_COLUMNS``: 3 to PE (0, 0), ``PE
 sustained input               256 rows every 258 slots with reused weights (two merge slots), 0.992 rows per cycle; each buffer is refilled in 257 cycles between its last read and its next first read, which leaves 3 cycles; limit 0.99
 tile clock latency            pin to flop at most 350 ps, skew within the tile 80 ps
 engine clock latency          root to tile pin at most 245 ps, root to any flop at most 595 ps, skew across the engine 100 ps, tile clock pins within 20 ps
-tile ports                    outputs leave by 20% of the period (output delay 1000 ps); inputs may use 80% (input delay 250 ps); input hold window 50 ps for 20 ps of tile pin skew and 5% derate on the unshared branches of two neighbors at FF
+tile ports                    outputs leave by 16% of the period (output delay 1050 ps); inputs may use 84% (input delay 200 ps), because the partial-sum input feeds adder stage 1 directly; input hold window 50 ps for 20 ps of tile pin skew and 5% derate on the unshared branches of two neighbors at FF
 engine ports                  operand 500 ps, data-gradient output 560 ps, read-back 625 ps, ring 4 ns on ``ring_clk``, scan 40% of the 10 ns shift period
 static IR drop                3% of the supply, shared as 1% inside the tile and 2% at the engine, with 2 mW per 256x64 and 3.5 mW per 256x128 macro
 SLVT                          at most 28% of cells in the tile and at the top

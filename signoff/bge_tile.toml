@@ -14,12 +14,12 @@ sdc = ["constraints/bge_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/bge_tile_shift.sdc"]
 
-# tile ports: outputs leave by 20% of the period, inputs use up to 80%, 50 ps input hold window
+# tile ports: outputs leave by 16% of the period, inputs use up to 84%, 50 ps input hold window
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.050, 0.250]
-output_ns = [0.0, 1.000]
+input_ns = [-0.050, 0.200]
+output_ns = [0.0, 1.050]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
