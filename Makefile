@@ -1,0 +1,74 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: FORCE
+
+# A fixed thread count keeps placement repeatable from run to run.
+THREADS := 8
+# Yosys's abc can hang where TMPDIR is long.
+export TMPDIR := /tmp
+export THREADS
+export FLOW_HOME ?= /opt/orfs/flow
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+# tile
+TILE_TARGETS := synth floorplan scan place check early
+$(addprefix tile-,$(TILE_TARGETS)): tile-%:
+	@$(MAKE) --no-print-directory BLOCK=bge_tile $*
+
+ci-tile:
+	@$(MAKE) --no-print-directory BLOCK=bge_tile place check
+
+.PHONY: ci-tile $(addprefix tile-,$(TILE_TARGETS))
+
+# stages of one block
+ifdef BLOCK
+export BLOCK
+BUILD := build/$(BLOCK)
+COMMON := flow/library.tcl flow/$(BLOCK)/setup.tcl
+
+INPUTS_synth := flow/synth.tcl
+INPUTS_floorplan := flow/floorplan.tcl flow/$(BLOCK)/pins.tcl
+INPUTS_scan := flow/scan.tcl
+INPUTS_place := flow/global_place.tcl flow/place.tcl constraints/$(BLOCK)_func.sdc
+
+stage = @mkdir -p $(BUILD)/logs $(BUILD)/reports; echo "$(BLOCK): $(1)"; \
+	$(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 40 $(BUILD)/logs/$(1).log; exit 1; }
+
+# Each stage hangs on a stamp of the contents of its inputs, the previous stage's result
+# among them, so that a fresh checkout or an identical rerun starts nothing new.
+$(BUILD)/stamps/floorplan: $(BUILD)/synth.v
+$(BUILD)/stamps/scan: $(BUILD)/2_floorplan.odb
+$(BUILD)/stamps/place: $(BUILD)/3_scan.odb
+$(BUILD)/stamps/%: FORCE
+	@tclsh flow/stamp.tcl $@ $* $(COMMON) $(INPUTS_$*) $(filter-out FORCE,$^)
+
+$(BUILD)/synth.v: $(BUILD)/stamps/synth
+	$(call stage,synth,yosys -c flow/synth.tcl)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan
+	$(call stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/3_scan.odb: $(BUILD)/stamps/scan
+	$(call stage,scan,$(OPENROAD) flow/scan.tcl)
+
+$(BUILD)/4_place.odb: $(BUILD)/stamps/place
+	$(call stage,global_place,$(OPENROAD) flow/global_place.tcl)
+	$(call stage,place,$(OPENROAD) flow/place.tcl)
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/3_scan.odb
+place: $(BUILD)/4_place.odb
+
+check: $(BUILD)/4_place.odb
+	@mkdir -p $(BUILD)/logs
+	@$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check.log | sed -n '/^pass \|^FAIL \|passed, \|ERROR\|^Error/p'
+
+early: $(BUILD)/4_place.odb
+	signoff run signoff/$(BLOCK).toml --early $(BUILD)/4_place.odb
+
+.PHONY: synth floorplan scan place check early
+endif

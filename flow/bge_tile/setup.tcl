@@ -1,0 +1,53 @@
+# design
+set design(name) bge_tile
+set design(rtl) {rtl/bge_pkg.sv rtl/clock_gate.sv rtl/fp8_multiplier.sv rtl/fp32_adder.sv
+  rtl/dgrad_pe.sv rtl/wgrad_pe.sv rtl/bge_tile.sv}
+set design(func_sdc) constraints/bge_tile_func.sdc
+
+# kit
+set kit(vt) {LVT RVT}
+set kit(corner) SS
+set kit(supply) 0.63
+set kit(site) asap7sc7p5t
+
+# synthesis
+set synth(delay) 1000
+set synth(flops) {DFFHQNx1 DFFHQNx2}
+set synth(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQNx3* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+set synth(abc_driver) BUFx2_ASAP7_75t_L
+set synth(abc_load) 3.9
+
+# floorplan
+set floorplan(utilization) 0.58
+set floorplan(margin) 1.08
+set floorplan(pin_depth) 0.192
+
+# m6 bands
+# A period of 27 M6 tracks keeps 9 of them in each band. The engine places tiles with
+# 8 um channels, and the die is sized so that the tile pitch is a whole number of periods.
+set floorplan(band_layer) M6
+set floorplan(band_period) 1.728
+set floorplan(channel) 8
+
+# taps and power grid
+set floorplan(tap_cell) TAPCELL_ASAP7_75t_R
+set floorplan(tap_distance) 25
+set floorplan(rail_width) 0.018
+set floorplan(m5_width) 0.12
+set floorplan(m5_spacing) 0.072
+set floorplan(m5_pitch) 5.4
+set floorplan(m6_width) 0.288
+
+# scan
+set scan(enable) scan_en
+set scan(inputs) scan_in
+set scan(outputs) scan_out
+set scan(swap) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2}
+# first stages of synchronizers, never the end of a chain
+set scan(not_last) {}
+set scan(strip) 1.08
+
+# placement
+set place(density) 0.70
+set place(layers) M2-M6
+set place(scan_buffer) BUFx2_ASAP7_75t_L
