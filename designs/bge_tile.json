@@ -46,7 +46,7 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.tile_rows[0].tile_columns[0].u_tile",
+    "instance": "dut.row[0].column[0].tile",
     "plusargs": [
       "+test=workload"
     ]
