@@ -14,7 +14,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 # tile
-TILE_TARGETS := synth floorplan scan place check early
+TILE_TARGETS := synth floorplan scan place check early cts route final views
 $(addprefix tile-,$(TILE_TARGETS)): tile-%:
 	@$(MAKE) --no-print-directory BLOCK=bge_tile $*
 
@@ -33,6 +33,10 @@ INPUTS_synth := flow/synth.tcl
 INPUTS_floorplan := flow/floorplan.tcl flow/$(BLOCK)/pins.tcl
 INPUTS_scan := flow/scan.tcl
 INPUTS_place := flow/global_place.tcl flow/place.tcl constraints/$(BLOCK)_func.sdc
+INPUTS_cts := flow/cts.tcl flow/$(BLOCK)/clock.tcl flow/cts_repair.tcl constraints/$(BLOCK)_func.sdc
+INPUTS_route := flow/global_route.tcl flow/route.tcl constraints/$(BLOCK)_func.sdc
+INPUTS_final := flow/final.tcl flow/stream.py flow/check_floorplan.tcl constraints/$(BLOCK)_func.sdc
+INPUTS_views := flow/abstract.tcl flow/views.tcl constraints/$(BLOCK)_func.sdc
 
 stage = @mkdir -p $(BUILD)/logs $(BUILD)/reports; echo "$(BLOCK): $(1)"; \
 	$(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 40 $(BUILD)/logs/$(1).log; exit 1; }
@@ -42,6 +46,10 @@ stage = @mkdir -p $(BUILD)/logs $(BUILD)/reports; echo "$(BLOCK): $(1)"; \
 $(BUILD)/stamps/floorplan: $(BUILD)/synth.v
 $(BUILD)/stamps/scan: $(BUILD)/2_floorplan.odb
 $(BUILD)/stamps/place: $(BUILD)/3_scan.odb
+$(BUILD)/stamps/cts: $(BUILD)/4_place.odb
+$(BUILD)/stamps/route: $(BUILD)/5_cts.odb
+$(BUILD)/stamps/final: $(BUILD)/6_route.odb
+$(BUILD)/stamps/views: $(BUILD)/final.odb
 $(BUILD)/stamps/%: FORCE
 	@tclsh flow/stamp.tcl $@ $* $(COMMON) $(INPUTS_$*) $(filter-out FORCE,$^)
 
@@ -58,10 +66,33 @@ $(BUILD)/4_place.odb: $(BUILD)/stamps/place
 	$(call stage,global_place,$(OPENROAD) flow/global_place.tcl)
 	$(call stage,place,$(OPENROAD) flow/place.tcl)
 
+$(BUILD)/5_cts.odb: $(BUILD)/stamps/cts
+	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
+	$(call stage,cts_repair,$(OPENROAD) flow/cts_repair.tcl)
+
+$(BUILD)/6_route.odb: $(BUILD)/stamps/route
+	$(call stage,global_route,$(OPENROAD) flow/global_route.tcl)
+	$(call stage,route,$(OPENROAD) flow/route.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/stamps/final
+	$(call stage,final,$(OPENROAD) flow/final.tcl)
+	$(call stage,stream,$${PYTHON_EXE:-python3} flow/stream.py $(BLOCK) $(BUILD)/final.def $(BUILD)/final.gds)
+	$(call stage,check_final,CHECK_ODB=$(BUILD)/final.odb $(OPENROAD) flow/check_floorplan.tcl)
+
+$(BUILD)/views/$(BLOCK)_ff.lib: $(BUILD)/stamps/views
+	$(call stage,abstract,$(OPENROAD) flow/abstract.tcl)
+	$(call stage,views_ss,VIEW_CORNER=SS $(OPENROAD) flow/views.tcl)
+	$(call stage,views_tt,VIEW_CORNER=TT $(OPENROAD) flow/views.tcl)
+	$(call stage,views_ff,VIEW_CORNER=FF $(OPENROAD) flow/views.tcl)
+
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_cts.odb
+route: $(BUILD)/6_route.odb
+final: $(BUILD)/final.odb
+views: $(BUILD)/views/$(BLOCK)_ff.lib
 
 check: $(BUILD)/4_place.odb
 	@mkdir -p $(BUILD)/logs
@@ -70,5 +101,5 @@ check: $(BUILD)/4_place.odb
 early: $(BUILD)/4_place.odb
 	signoff run signoff/$(BLOCK).toml --early $(BUILD)/4_place.odb
 
-.PHONY: synth floorplan scan place check early
+.PHONY: synth floorplan scan place check early cts route final views
 endif

@@ -22,24 +22,25 @@ if {$::input_driver ne ""} {
   set_driving_cell -lib_cell $::input_driver -pin Y [all_inputs]
 }
 
-# Budgets count from the mean clock arrival at the registers: inputs keep 80% of the period inside the tile, outputs 20%.
+# Budgets count from the mean clock arrival at the registers. Outputs leave by 16% of the period and inputs may
+# use 84%, because the partial-sum input feeds adder stage 1 directly.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # gradient lanes, west to east
-set_input_delay {*}$outside -max 250 [get_ports grad_west_*]
+set_input_delay {*}$outside -max 200 [get_ports grad_west_*]
 set_input_delay {*}$outside -min -50 [get_ports grad_west_*]
-set_output_delay {*}$outside -max 1000 [get_ports grad_east_*]
+set_output_delay {*}$outside -max 1050 [get_ports grad_east_*]
 set_output_delay {*}$outside -min 0 [get_ports grad_east_*]
 
 # activation, partial-sum and drain lanes, north to south
-set_input_delay {*}$outside -max 250 [get_ports {act_north_* psum_north_* drain_north_*}]
+set_input_delay {*}$outside -max 200 [get_ports {act_north_* psum_north_* drain_north_*}]
 set_input_delay {*}$outside -min -50 [get_ports {act_north_* psum_north_* drain_north_*}]
-set_output_delay {*}$outside -max 1000 [get_ports {act_south_* psum_south_* drain_south_*}]
+set_output_delay {*}$outside -max 1050 [get_ports {act_south_* psum_south_* drain_south_*}]
 set_output_delay {*}$outside -min 0 [get_ports {act_south_* psum_south_* drain_south_*}]
 
 # reset, tile row and scan from the engine
-set_input_delay {*}$outside -max 250 [get_ports {rst_n tile_row[*] scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 200 [get_ports {rst_n tile_row[*] scan_en scan_in[*]}]
 set_input_delay {*}$outside -min -50 [get_ports {rst_n tile_row[*] scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 1000 [get_ports scan_out[*]]
+set_output_delay {*}$outside -max 1050 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

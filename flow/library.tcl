@@ -48,24 +48,43 @@ proc vt_tag {vt} {
   string map {LVT L RVT R SLVT SL} $vt
 }
 
+proc cell_lef {vt} {
+  kit_path lef asap7sc7p5t_28_[vt_tag $vt]_1x_220121a.lef
+}
+
 proc lef_files {} {
   global kit
   set files [list [kit_path lef asap7_tech_1x_201209.lef]]
   foreach vt $kit(vt) {
-    lappend files [kit_path lef asap7sc7p5t_28_[vt_tag $vt]_1x_220121a.lef]
+    lappend files [cell_lef $vt]
   }
   return $files
 }
 
+# Repair can bring flavours beyond the synthesis ones into a database.
+proc db_flavours {} {
+  set libraries [lmap library [[ord::get_db] getLibs] { $library getName }]
+  set flavours {}
+  foreach vt {LVT RVT SLVT} {
+    if {[file rootname [file tail [cell_lef $vt]]] in $libraries} {
+      lappend flavours $vt
+    }
+  }
+  return $flavours
+}
+
 # Liberty goes into the build folder uncompressed, one copy per corner and flavour.
-proc liberty_files {{corner ""}} {
+proc liberty_files {{corner ""} {flavours ""}} {
   global kit build
   if {$corner eq ""} {
     set corner $kit(corner)
   }
+  if {$flavours eq ""} {
+    set flavours $kit(vt)
+  }
   set files {}
   file mkdir $build/lib
-  foreach vt $kit(vt) {
+  foreach vt $flavours {
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
       set name asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib
       set copy $build/lib/$name
@@ -95,12 +114,26 @@ proc read_kit {} {
   }
 }
 
-proc open_stage {name} {
+# corners as a list of names and kit corners, {slow SS fast FF}, or the kit corner alone
+proc open_stage {name {corners ""}} {
   global build
   read_db $build/$name.odb
+  read_libraries $corners
+}
+
+proc read_libraries {{corners ""}} {
   suppress_message STA 1212
-  foreach file [liberty_files] {
-    read_liberty $file
+  if {$corners eq ""} {
+    foreach file [liberty_files "" [db_flavours]] {
+      read_liberty $file
+    }
+    return
+  }
+  define_corners {*}[dict keys $corners]
+  dict for {name corner} $corners {
+    foreach file [liberty_files $corner [db_flavours]] {
+      read_liberty -corner $name $file
+    }
   }
 }
 
@@ -329,4 +362,63 @@ proc inner_net {bterm} {
     set net [[output_of [[lindex $loads 0] getInst]] getNet]
   }
   return $net
+}
+
+# cells by flavour, taps and fill left out
+proc report_cells {file} {
+  global build
+  set shares [dict create LVT 0 RVT 0 SLVT 0]
+  set total 0
+  set area 0
+  set hold_area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    incr total
+    set size [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set area [expr {$area + $size}]
+    if {[string match hold* [$inst getName]]} {
+      set hold_area [expr {$hold_area + $size}]
+    }
+    foreach {tag vt} {SL SLVT L LVT R RVT} {
+      if {[string match *_ASAP7_75t_$tag [$master getName]]} {
+        dict incr shares $vt
+        break
+      }
+    }
+  }
+  set channel [open $build/reports/$file a]
+  puts $channel [format "%-28s %d" "cells" $total]
+  puts $channel [format "%-28s %.1f" "cell area (um2)" $area]
+  dict for {vt count} $shares {
+    puts $channel [format "%-28s %.1f%%" "$vt share" [expr {100.0 * $count / $total}]]
+  }
+  puts $channel [format "%-28s %.2f%%" "hold buffer area" [expr {100.0 * $hold_area / $area}]]
+  close $channel
+}
+
+# latency and skew at the register clock pins, and the worst slew there and at the clock gates, each corner
+proc report_clock {file} {
+  global build
+  set path $build/reports/$file
+  close [open $path w]
+  set pins [get_pins -of_objects [all_registers] -filter "is_clock == 1"]
+  set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+  if {[llength $gates]} {
+    lappend pins {*}[get_pins -of_objects $gates -filter "name == CLK"]
+  }
+  foreach scene [sta::scenes] {
+    tee -file $path -append -quiet [list report_clock_latency -scenes $scene -digits 1]
+    set worst 0
+    foreach pin $pins {
+      foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+          set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scene max 0 1])}]
+        }
+      }
+    }
+    set channel [open $path a]
+    puts $channel [format "%-28s %.1f ps at %s\n" "worst clock pin slew" $worst $scene]
+    close $channel
+  }
 }

@@ -86,19 +86,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 close $file
 puts [exec cat $build/reports/scan_chains.txt]
 
-# timing views
-suppress_message STA 1212
-foreach file [liberty_files] {
-  read_liberty $file
+# timing views, with the flavours that repair may add
+foreach vt $place(vt) {
+  if {$vt ni [db_flavours]} {
+    read_lef [cell_lef $vt]
+  }
 }
+read_libraries
 read_constraints
 source [kit_path setRC.tcl]
 set_routing_layers -signal $place(layers) -clock $place(layers)
-set_dont_use $synth(dont_use)
+set_dont_use $place(dont_use)
 
 # repair and legalization
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# setup with ideal clocks
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place(setup_margin)
 detailed_placement
 optimize_mirroring
 set violations [check_placement -verbose]
@@ -111,6 +118,7 @@ global_connect
 estimate_parasitics -placement
 require_constrained
 report_summary place.txt
+report_cells place.txt
 puts [exec cat $build/reports/place.txt]
 
 # static drop with the default activity

@@ -51,3 +51,28 @@ set scan(strip) 1.08
 set place(density) 0.70
 set place(layers) M2-M6
 set place(scan_buffer) BUFx2_ASAP7_75t_L
+# Repair may swap to SLVT and resize the scan flops, which synthesis keeps out.
+set place(vt) SLVT
+set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQNx3* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+set place(setup_margin) 40
+
+# clock tree, and repair at the slow and fast corners
+set cts(corners) {slow SS fast FF}
+set cts(layer) M5
+set cts(route_layers) M4-M6
+set cts(root_buffer) BUFx12f_ASAP7_75t_L
+set cts(buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(setup_margin) 20
+set cts(hold_margin) 15
+
+# routing, with M1 left to the cell pins and rails
+set route(layers) M2-M6
+set route(adjustment) 0.25
+set route(congestion_iterations) 50
+set route(setup_margin) 10
+set route(hold_margin) 10
+set route(setup_limit) 10
+set route(iterations) 64
+
+# fill
+set final(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
