@@ -103,3 +103,12 @@ early: $(BUILD)/4_place.odb
 
 .PHONY: synth floorplan scan place check early cts route final views
 endif
+
+# engine and the project's own checks
+include flow/bge_engine/engine.mk
+
+# the test command of every landing
+ci:
+	tests/ci
+
+.PHONY: ci

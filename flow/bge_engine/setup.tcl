@@ -1,0 +1,71 @@
+# design
+set design(name) bge_engine
+set design(clock) clk
+set design(func_sdc) constraints/bge_engine_func.sdc
+
+# hardened tile
+set tile(name) bge_tile
+set tile(setup) flow/bge_tile/setup.tcl
+set tile(views) build/bge_tile/views
+if {[info exists ::env(TILE_VIEWS)]} {
+  set tile(views) $::env(TILE_VIEWS)
+}
+
+# kit
+set kit(vt) {LVT RVT}
+set kit(corner) SS
+set kit(site) asap7sc7p5t
+set kit(macros) {fakeram_256x64 fakeram_256x128}
+
+# synthesis, with the tile's cell rules
+set synth(delay) 1250
+set synth(flops) {DFFHQNx1 DFFHQNx2}
+set synth(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQNx3* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+set synth(abc_driver) BUFx2_ASAP7_75t_L
+set synth(abc_load) 3.9
+
+# floorplan
+set floorplan(tile_rows) 4
+# tile origins on a common multiple of the track pitches from M1 to M7
+set floorplan(tile_grid) 0.576
+set floorplan(channel) 8
+set floorplan(channel_max) 10
+set floorplan(west_strip) 36
+set floorplan(north_strip) 16
+set floorplan(south_strip) 40
+set floorplan(east_margin) 2
+set floorplan(halo) 2
+set floorplan(margin) 1.08
+set floorplan(row_min_width) 14
+set floorplan(pin_depth) 0.192
+set floorplan(readback_pins) 30
+set floorplan(scan_pins) 10
+set floorplan(tap_cell) TAPCELL_ASAP7_75t_R
+set floorplan(tap_distance) 25
+
+# power grid
+set pdn(rail_width) 0.018
+set pdn(m5_width) 0.12
+set pdn(m5_spacing) 0.072
+set pdn(m5_pitch) 5.4
+set pdn(m6_width) 0.288
+set pdn(m7_width) 0.544
+set pdn(m7_pitch) 10.8
+set pdn(mesh_width) 1.6
+set pdn(mesh_pitch) 10.8
+set pdn(m6_cut_pitch) 0.078
+set pdn(m8_cut_pitch) 0.114
+set pdn(bump_pitch) 50
+set pdn(pad_size) 16
+
+# clock tree
+set clock(layer) M5
+set clock(root_buffer) BUFx12f_ASAP7_75t_L
+set clock(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock(tile_pin_latency) 245
+set clock(tile_pin_spread) 20
+set clock(flop_latency) 595
+set clock(skew) 100
+
+# placement
+set place(density) 0.55
