@@ -6,48 +6,105 @@ The plan was reviewed against the specification by reading alone, in two rounds.
 First round
 -----------
 
-====  ========  =========================================================================================  ===========================================================================================  ==================================
-id    severity  failing case                                                                               fix                                                                                          covered by
-====  ========  =========================================================================================  ===========================================================================================  ==================================
-R1    high      Two 256-row WG passes back to back: the merge of the first and the second row of the next  Two idle array slots after every WG pass; both slots start from +0 by a select; a total      ``back_to_back``
-                pass both need adder stage 1 in the same cycle, so one dW is corrupted                     register holds the other slot's sum for the merge
-R2    high      A 256-row WG pass followed by an 8-row one: the second pass's sums enter the drain chain   A WG pass takes at least 34 slots counted from the end of the previous WG pass; short        ``short_wg``
-                before the first pass's column has left it, and short passes pile up bank-update backlog   passes are padded before their launch
-R3    high      A 1-row pass after a 2-row pass merges the new even sum with the old odd sum (4.0 + 2.0    A slot with no product in the pass merges as +0; every clock-gate enable is forced on        ``short_wg``, four-state reset
-                gives 6.0); after reset a gated slot register is never reset and merges X                  during reset                                                                                 simulation
-R4    high      A block closed in bank 0, then bank 1, then bank 0 again starts from the old sum; from     One written flag per block and bank; a clear block reads as +0; compute reset clears all     ``bank_reuse``, gate simulation
-                all-ones memories every lane reads NaN                                                     flags and a read-back clears its own                                                         from all ones
-R5    medium    A single-port buffer at 256 rows per 259 slots gives 0.988 rows per cycle                  First read within 3 cycles of the last write (one on an idle engine), weight injection      ``workload`` (``rows_per_cycle``)
-                                                                                                           overlaps the fill, ``op_ready`` returns right after the last read
-R6    medium    A block update that starts after the whole drain writes its last word at about 337 and     The update starts on the first complete word, in drain order, and overlaps the drain        ``latency`` (``pass_cycles``)
-                shows the first read-back word at about 341
-R7    medium    A DG pass launched while ``dg_ready`` is 0 loses row 0 to a consumer that answers          A DG pass launches only after a cycle with ``dg_ready`` = 1; the consumer keeps it up to     ``dg_ready``
-                ``dg_valid`` one cycle late; waiting for ``dg_ready`` instead deadlocks                    the end of the pass; a drop inside a pass sets a sticky flag
-R8    medium    Tile-to-tile hold at FF: unshared clock branches of two neighbours with 5% derate add     The tile's input hold window is 50 ps                                                        flat hold timing at FF
-                about 30 ps to the 20 ps pin skew, so a 20 ps window misses by 9 to 30 ps on 700 bits
-R9    low       No product is subnormal and every sum is flushed, so the flush can't be reached from the   None to the design; the adder keeps the flush                                                 ``tests/unit`` adder flush test
-                ports
-====  ========  =========================================================================================  ===========================================================================================  ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Two 256-row WG passes back to back: the merge of the first and the second row of the next pass both need adder stage 1 in the same cycle, so one dW is corrupted
+     - Two idle array slots after every WG pass; both slots start from +0 by a select; a total register holds the other slot's sum for the merge
+     - ``back_to_back``
+   * - R2
+     - high
+     - A 256-row WG pass followed by an 8-row one: the second pass's sums enter the drain chain before the first pass's column has left it, and short passes pile up bank-update backlog
+     - A WG pass takes at least 34 slots counted from the end of the previous WG pass; short passes are padded before their launch
+     - ``short_wg``
+   * - R3
+     - high
+     - A 1-row pass after a 2-row pass merges the new even sum with the old odd sum (4.0 + 2.0 gives 6.0); after reset a gated slot register is never reset and merges X
+     - A slot with no product in the pass merges as +0; every clock-gate enable is forced on during reset
+     - ``short_wg``, four-state reset simulation
+   * - R4
+     - high
+     - A block closed in bank 0, then bank 1, then bank 0 again starts from the old sum; from all-ones memories every lane reads NaN
+     - One written flag per block and bank; a clear block reads as +0; compute reset clears all flags and a read-back clears its own
+     - ``bank_reuse``, gate simulation from all ones
+   * - R5
+     - medium
+     - A single-port buffer at 256 rows per 259 slots gives 0.988 rows per cycle
+     - First read within 3 cycles of the last write (one on an idle engine), weight injection      ` overlaps the fill, ``op_ready`` returns right after the last read
+     - `workload`` (``rows_per_cycle``)
+   * - R6
+     - medium
+     - A block update that starts after the whole drain writes its last word at about 337 and shows the first read-back word at about 341
+     - The update starts on the first complete word, in drain order, and overlaps the drain        `
+     - `latency`` (``pass_cycles``)
+   * - R7
+     - medium
+     - A DG pass launched while ``dg_ready`` is 0 loses row 0 to a consumer that answers ``dg_valid`` one cycle late; waiting for ``dg_ready`` instead deadlocks
+     - A DG pass launches only after a cycle with ``dg_ready`` = 1; the consumer keeps it up to the end of the pass; a drop inside a pass sets a sticky flag
+     - ``dg_ready``
+   * - R8
+     - medium
+     - Tile-to-tile hold at FF: unshared clock branches of two neighbours with 5% derate add     T about 30 ps to the 20 ps pin skew, so a 20 ps window misses by 9 to 30 ps on 700 bits
+     - he tile's input hold window is 50 ps                                                        f
+     - lat hold timing at FF
+   * - R9
+     - low
+     - No product is subnormal and every sum is flushed, so the flush can't be reached from the ports
+     - None to the design; the adder keeps the flush
+     - ``tests/unit`` adder flush test
 
 Second round
 ------------
 
-====  ========  =========================================================================================  ===========================================================================================  ==================================
-id    severity  failing case                                                                               fix                                                                                          covered by
-====  ========  =========================================================================================  ===========================================================================================  ==================================
-S1    high      Two DG passes back to back: a consumer that drops ``dg_ready`` right after the first      ``dg_more`` goes out with ``dg_last``; the consumer may drop ``dg_ready`` only after a last  ``dg_ready``
-                pass's last row loses the second pass, which was launched 25 cycles earlier                row with ``dg_more`` = 0, and no DG pass launches in that row's cycle or the next
-S2    high      ``wg_ready`` held at 0: pass A closes bank 0, pass B closes bank 1, and pass C is added    A WG pass launches only when the bank it will accumulate into holds no closed result         ``wg_backpressure``
-                to B's closed result in bank 1                                                             waiting for or in read-back
-S3    medium    The close flag names one block but swaps the whole bank, so an open block's partial sum   A close ends the whole bank: every written block is read back in ascending order, and         ``bank_reuse``
-                is stranded in the old bank and later added to another job                                 software must finish every open block of the bank before closing it
-S4    high      A WG pass with an odd row count: the final odd sum leaves stage 2 before the even sum is   The total register takes the second-to-last row's sum in L+2 whatever its parity, and the    ``short_wg``
-                ready, and recirculating it needs stage 1 in the cycle of the next pass's first row        merge adds it to the last row's sum in L+3
-S5    medium    The drain delivers two words every two cycles but the bank update takes one, so about      The collector keeps up to 8 values per column and the update visits words in a fixed order   ``latency``, ``back_to_back``
-                seven words have nowhere to wait                                                           that each word reaches after it is complete
-S6    high      One engine tree balanced at the tile clock pins leaves top registers up to 350 ps ahead    Top registers and macro clock pins are balanced to the arrival at the tile flops; port        flat timing, clock latency and
-                of the tile flops, which is 350 ps of skew against a 100 ps limit                          budgets count from the mean arrival at the top's registers                                    skew script
-S7    medium    The partial-sum input of a DG PE feeds adder stage 1 with no register between, and stage  The tile budget is 16% of the period for outputs (200 ps) and 84% for inputs; every tile     tile timing at SS after placement
-                1 needs about 0.95 ns with its input buffer, against 0.96 ns left by a 20% input budget   output comes straight from a register and needs about 120 ps
-                and 40 ps of uncertainty
-====  ========  =========================================================================================  ===========================================================================================  ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - Two DG passes back to back: a consumer that drops ``dg_ready`` right after the first      ` pass's last row loses the second pass, which was launched 25 cycles earlier
+     - `dg_more`` goes out with ``dg_last``; the consumer may drop ``dg_ready`` only after a last  ` row with ``dg_more`` = 0, and no DG pass launches in that row's cycle or the next
+     - `dg_ready``
+   * - S2
+     - high
+     - ``wg_ready`` held at 0: pass A closes bank 0, pass B closes bank 1, and pass C is added to B's closed result in bank 1
+     - A WG pass launches only when the bank it will accumulate into holds no closed result waiting for or in read-back
+     - ``wg_backpressure``
+   * - S3
+     - medium
+     - The close flag names one block but swaps the whole bank, so an open block's partial sum   A is stranded in the old bank and later added to another job
+     - close ends the whole bank: every written block is read back in ascending order, and software must finish every open block of the bank before closing it
+     - ``bank_reuse``
+   * - S4
+     - high
+     - A WG pass with an odd row count: the final odd sum leaves stage 2 before the even sum is ready, and recirculating it needs stage 1 in the cycle of the next pass's first row
+     - The total register takes the second-to-last row's sum in L+2 whatever its parity, and the merge adds it to the last row's sum in L+3
+     - ``short_wg``
+   * - S5
+     - medium
+     - The drain delivers two words every two cycles but the bank update takes one, so about seven words have nowhere to wait
+     - The collector keeps up to 8 values per column and the update visits words in a fixed order that each word reaches after it is complete
+     - ``latency``, ``back_to_back``
+   * - S6
+     - high
+     - One engine tree balanced at the tile clock pins leaves top registers up to 350 ps ahead of the tile flops, which is 350 ps of skew against a 100 ps limit
+     - Top registers and macro clock pins are balanced to the arrival at the tile flops; port budgets count from the mean arrival at the top's registers
+     - flat timing, clock latency and skew script
+   * - S7
+     - medium
+     - The partial-sum input of a DG PE feeds adder stage 1 with no register between, and stage  T 1 needs about 0.95 ns with its input buffer, against 0.96 ns left by a 20% input budget   o and 40 ps of uncertainty
+     - he tile budget is 16% of the period for outputs (200 ps) and 84% for inputs; every tile     t utput comes straight from a register and needs about 120 ps
+     - ile timing at SS after placement

@@ -8,33 +8,33 @@ Ports
 
 ``PE_COLUMNS`` is 2 x ``TILE_COLUMNS`` (the package parameter, see the plan). ``SCAN_CHAINS`` is ``PE_COLUMNS`` + 3.
 
-=================  =====  =============  ========  ==========================================================
-port               dir    width          clock     use
-=================  =====  =============  ========  ==========================================================
-``clk``            in     1                        compute clock, 800 MHz
-``rst_n``          in     1              async     compute-domain reset, active low
-``ring_clk``       in     1                        ring clock, 100 MHz, asynchronous to ``clk``
-``ring_rst_n``     in     1              async     ring-domain reset, active low
-``op_valid``       in     1              clk       operand beat offered
-``op_ready``       out    1              clk       operand beat accepted when both are 1
-``op_data``        in     128            clk       operand beat
-``dg_valid``       out    1              clk       data-gradient row presented
-``dg_ready``       in     1              clk       consumer takes the row
-``dg_data``        out    128            clk       data-gradient row, BF16
-``dg_last``        out    1              clk       last row of a pass
-``dg_more``        out    1              clk       with ``dg_last``: another DG pass is already launched
-``wg_valid``       out    1              clk       read-back word offered
-``wg_ready``       in     1              clk       consumer takes the word
-``wg_data``        out    128            clk       read-back word, four FP32 values
-``wg_last``        out    1              clk       last word of a read-back
-``ring_in_valid``  in     1              ring_clk  ring packet arriving
-``ring_in_data``   in     48             ring_clk  ring packet
-``ring_out_valid`` out    1              ring_clk  ring packet leaving
-``ring_out_data``  out    48             ring_clk  ring packet
-``scan_en``        in     1                        scan shift enable, 0 in functional mode
-``scan_in``        in     SCAN_CHAINS              scan chain inputs
-``scan_out``       out    SCAN_CHAINS              scan chain outputs
-=================  =====  =============  ========  ==========================================================
+======================  ===  ===========  ============================================  =====================================================
+port                    dir  width        clock                                         use
+======================  ===  ===========  ============================================  =====================================================
+``clk``                 in   1            compute clock, 800 MHz
+``rst_n``               in   1            async                                         compute-domain reset, active low
+``ring_clk``            in   1            ring clock, 100 MHz, asynchronous to ``clk``
+``ring_rst_n``          in   1            async                                         ring-domain reset, active low
+``op_valid``            in   1            clk                                           operand beat offered
+``op_ready``            out  1            clk                                           operand beat accepted when both are 1
+``op_data``             in   128          clk                                           operand beat
+``dg_valid``            out  1            clk                                           data-gradient row presented
+``dg_ready``            in   1            clk                                           consumer takes the row
+``dg_data``             out  128          clk                                           data-gradient row, BF16
+``dg_last``             out  1            clk                                           last row of a pass
+``dg_more``             out  1            clk                                           with ``dg_last``: another DG pass is already launched
+``wg_valid``            out  1            clk                                           read-back word offered
+``wg_ready``            in   1            clk                                           consumer takes the word
+``wg_data``             out  128          clk                                           read-back word, four FP32 values
+``wg_last``             out  1            clk                                           last word of a read-back
+``ring_in_valid``       in   1            ring_clk                                      ring packet arriving
+``ring_in_data``        in   48           ring_clk                                      ring packet
+``ring_out_valid`` out  1    ring_clk     ring packet leaving
+``ring_out_data``       out  48           ring_clk                                      ring packet
+``scan_en``             in   1            scan shift enable, 0 in functional mode
+``scan_in``             in   SCAN_CHAINS  scan chain inputs
+``scan_out``            out  SCAN_CHAINS  scan chain outputs
+======================  ===  ===========  ============================================  =====================================================
 
 Every output is driven straight from a register. Inputs are sampled at the rising edge of their clock. While ``dg_valid`` is 0, ``dg_data``, ``dg_last`` and ``dg_more`` are 0; while ``wg_valid`` is 0, ``wg_data`` and ``wg_last`` are 0; while ``ring_out_valid`` is 0, ``ring_out_data`` is 0.
 
@@ -47,17 +47,17 @@ The beats form passes. A pass is one descriptor beat, then four weight beats if 
 
 Descriptor beat:
 
-==========  ====================  =====================================================================
-bits        field                 meaning
-==========  ====================  =====================================================================
-7:0         ``rows_minus_one``    the pass has ``rows_minus_one`` + 1 data beats (1 to 256)
-8           ``load_weights``      four weight beats follow, and the pass uses the new weights
-9           ``dg``                the pass computes data gradients
-10          ``wg``                the pass accumulates weight gradients
-14:11       ``block``             weight-gradient block, 0 to 15 (used only with ``wg``)
-15          ``close``             the pass closes the accumulating bank (used only with ``wg``)
-127:16      reserved              ignored
-==========  ====================  =====================================================================
+======  ==================  =============================================================
+bits    field               meaning
+======  ==================  =============================================================
+7:0     ``rows_minus_one``  the pass has ``rows_minus_one`` + 1 data beats (1 to 256)
+8       ``load_weights``    four weight beats follow, and the pass uses the new weights
+9       ``dg``              the pass computes data gradients
+10      ``wg``              the pass accumulates weight gradients
+14:11   ``block``           weight-gradient block, 0 to 15 (used only with ``wg``)
+15      ``close``           the pass closes the accumulating bank (used only with ``wg``)
+127:16  reserved            ignored
+======  ==================  =============================================================
 
 A pass with neither ``dg`` nor ``wg`` is accepted and read out of its buffer like any other, and produces nothing.
 
@@ -65,12 +65,12 @@ Weight beat k (k = 0 to 3) holds two rows of the transposed weight block ``WT`` 
 
 Data beat b (b = 0 to ``rows`` - 1) holds gradient row ``dY[b]`` and activation row ``X[b]``:
 
-=========  ==================================================================================
-bits       content
-=========  ==================================================================================
-63:0       ``dY[b][r]`` for r = 0 to 7, E5M2, byte r
-127:64     ``X[b][c]`` for c = 0 to 7, E4M3, byte c of the upper half; bytes at or above ``PE_COLUMNS`` are ignored
-=========  ==================================================================================
+======  ========================================================================================================
+bits    content
+======  ========================================================================================================
+63:0    ``dY[b][r]`` for r = 0 to 7, E5M2, byte r
+127:64  ``X[b][c]`` for c = 0 to 7, E4M3, byte c of the upper half; bytes at or above ``PE_COLUMNS`` are ignored
+======  ========================================================================================================
 
 The engine holds two pass buffers. ``op_ready`` is 1 while the buffer being filled is free, and falls after the last data beat of a pass when the other buffer is still in use. A buffer becomes free in the cycle after the last read of its pass, and ``op_ready`` returns in that cycle. After the compute reset ends, ``op_ready`` is 1 within three cycles of ``rst_n`` being sampled high.
 
@@ -101,17 +101,17 @@ A pass with ``close`` ends the accumulating bank: passes with ``wg`` launched af
 Resources that requests share
 -----------------------------
 
-=========================================================  ===============================================================================
-case                                                       outcome
-=========================================================  ===============================================================================
-the same block in consecutive passes                       each pass adds to the sum left by the previous one, in pass order
-a close while the read-back of the other bank runs         the close pass runs and writes its update; its read-back waits for the running read-back to end; a later pass with ``wg`` is not launched until the running read-back has ended
-two closes with ``wg_ready`` held at 0                      the second close waits as above, and the passes behind it with ``wg`` wait for it
-``dg_ready`` dropped inside a pass                         rows presented while it is 0 are lost, the rest are presented on time, ``dg_overrun`` is set
-``dg_ready`` at 0 when a pass with ``dg`` could launch       the pass and every pass behind it wait
-ring writes during a pass                                  no effect on the pass; a ``CONTROL`` clear that meets a new overrun in the same cycle leaves the flag set
-a ring read of ``STATUS`` during a pass                     returns a snapshot at most 8 ``ring_clk`` cycles old
-=========================================================  ===============================================================================
+======================================================  ===============================================================================================================================================================================
+case                                                    outcome
+======================================================  ===============================================================================================================================================================================
+the same block in consecutive passes                    each pass adds to the sum left by the previous one, in pass order
+a close while the read-back of the other bank runs      the close pass runs and writes its update; its read-back waits for the running read-back to end; a later pass with ``wg`` is not launched until the running read-back has ended
+two closes with ``wg_ready`` held at 0                  the second close waits as above, and the passes behind it with ``wg`` wait for it
+``dg_ready`` dropped inside a pass                      rows presented while it is 0 are lost, the rest are presented on time, ``dg_overrun`` is set
+``dg_ready`` at 0 when a pass with ``dg`` could launch  the pass and every pass behind it wait
+ring writes during a pass                               no effect on the pass; a ``CONTROL`` clear that meets a new overrun in the same cycle leaves the flag set
+a ring read of ``STATUS`` during a pass                 returns a snapshot at most 8 ``ring_clk`` cycles old
+======================================================  ===============================================================================================================================================================================
 
 Register ring
 -------------
@@ -120,16 +120,16 @@ The ring joins the engines of the chip in a daisy chain on ``ring_clk``. Each en
 
 Packet:
 
-=========  ============  ================================================================
-bits       field         meaning
-=========  ============  ================================================================
-31:0       ``data``      write data, or read data in a response
-35:32      ``address``   register address
-42:36      ``hop``       nodes still to pass before the addressed one
-43         ``write``     1 for a write, 0 for a read
-44         ``response``  0 for a request, 1 for a response
-47:45      reserved      forwarded unchanged
-=========  ============  ================================================================
+=====  ============  ============================================
+bits   field         meaning
+=====  ============  ============================================
+31:0   ``data``      write data, or read data in a response
+35:32  ``address``   register address
+42:36  ``hop``       nodes still to pass before the addressed one
+43     ``write``     1 for a write, 0 for a read
+44     ``response``  0 for a request, 1 for a response
+47:45  reserved      forwarded unchanged
+=====  ============  ============================================
 
 A node handles each arriving packet as follows:
 
@@ -139,15 +139,15 @@ A node handles each arriving packet as follows:
 
 Registers:
 
-=======  ===========  ======  =======================================================================================
-address  name         access  content
-=======  ===========  ======  =======================================================================================
-0        ``ID``       read    0x42474531
-1        ``SCRATCH``  r/w     32 bits, 0 after a ring reset
-2        ``STATUS``   read    bit 0 ``dg_overrun``, bit 1 ``compute_reset``, bits 31:16 ``pass_count``, other bits 0
-3        ``CONTROL``  write   bit 0: writing 1 clears ``dg_overrun``; reads return 0
-4-15     none                 reads return 0, writes are ignored
-=======  ===========  ======  =======================================================================================
+=======  ===========  ==================================  ======================================================================================
+address  name         access                              content
+=======  ===========  ==================================  ======================================================================================
+0        ``ID``       read                                0x42474531
+1        ``SCRATCH``  r/w                                 32 bits, 0 after a ring reset
+2        ``STATUS``   read                                bit 0 ``dg_overrun``, bit 1 ``compute_reset``, bits 31:16 ``pass_count``, other bits 0
+3        ``CONTROL``  write                               bit 0: writing 1 clears ``dg_overrun``; reads return 0
+4-15     none         reads return 0, writes are ignored
+=======  ===========  ==================================  ======================================================================================
 
 ``dg_overrun`` is set when a data-gradient row is lost and cleared by ``CONTROL`` or a compute reset. ``pass_count`` counts passes launched since the compute reset, modulo 65,536. ``STATUS`` is a copy that the ring node refreshes from the compute domain through a handshake; a read returns a copy taken at most 8 ``ring_clk`` cycles earlier. A ``CONTROL`` clear takes effect in the compute domain within 8 ``ring_clk`` cycles of the write.
 
@@ -156,12 +156,12 @@ Resets
 
 Each reset pin passes a two-flop synchronizer of its own clock, and all registers behind it reset synchronously. The clock must run while reset is asserted. Either reset must be held low for at least four cycles of its clock.
 
-========================  ===============================================================================================
-reset                     what is seen
-========================  ===============================================================================================
-compute (``rst_n`` low)   ``op_ready``, ``dg_valid`` and ``wg_valid`` are 0 from the second ``clk`` edge after ``rst_n`` is sampled low; every pass in the buffers or the array is dropped; the weight-gradient banks count as +0 everywhere; weights read as +0; ``dg_overrun`` and ``pass_count`` are cleared. The ring keeps running, and ``STATUS`` reads 0x00000002 while the reset lasts (within 8 ``ring_clk`` cycles of its start and end)
+=========================  ========================================================================================================================================================================================================================================================================================================================================================================================================================
+reset                      what is seen
+=========================  ========================================================================================================================================================================================================================================================================================================================================================================================================================
+compute (``rst_n`` low)    ``op_ready``, ``dg_valid`` and ``wg_valid`` are 0 from the second ``clk`` edge after ``rst_n`` is sampled low; every pass in the buffers or the array is dropped; the weight-gradient banks count as +0 everywhere; weights read as +0; ``dg_overrun`` and ``pass_count`` are cleared. The ring keeps running, and ``STATUS`` reads 0x00000002 while the reset lasts (within 8 ``ring_clk`` cycles of its start and end)
 ring (``ring_rst_n`` low)  ``ring_out_valid`` is 0 and arriving packets are dropped; ``SCRATCH`` is cleared. The compute domain keeps running; a ``CONTROL`` clear in flight is either done once or not at all
-========================  ===============================================================================================
+=========================  ========================================================================================================================================================================================================================================================================================================================================================================================================================
 
 After a compute reset ends, the first pass may be offered at once: ``op_valid`` may be 1 during the reset, and the beat is taken in the first cycle in which ``op_ready`` is 1. After a ring reset ends, a packet arriving in the first ``ring_clk`` cycle with the synchronized reset released is handled.
 

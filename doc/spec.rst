@@ -12,23 +12,23 @@ The engine ``bge_engine`` contains 4 x ``TILE_COLUMNS`` instances of the hardene
 
 A tile holds a 2 x 2 group of PE positions. Each position has one DG PE and one WG PE, which share the gradient register. Tile (i, k) holds PE rows 2i and 2i+1 and PE columns 2k and 2k+1. All tiles are one layout. A tile learns its row i from the static input ``tile_row``, which the top ties to a constant.
 
-=======================  =====  ======================================================================================
-unit                     level  contents
-=======================  =====  ======================================================================================
-``fp8_multiplier``       tile   E5M2 x E4M3, exact product in FP32 encoding, combinational
-``fp32_adder``           both   two register stages, round to nearest even, subnormal results flushed to zero
-``dgrad_pe``             tile   weight and shadow weight registers, product register, adder, clock gates
-``wgrad_pe``             tile   product register, adder in a two-cycle loop, total register, drain registers, clock gates
-``bge_tile``             tile   four PE positions, gradient and activation lane registers, reset register
-``pass_sequencer``       top    stream parser, buffer ping-pong, launch rules, weight injection, lane tags
-``operand_buffers``      top    four ``sram_256x64`` and two sets of weight flops
-``gradient_skew``        top    row r of the gradient delayed 2r cycles, activation column c delayed c cycles
-``dgrad_output``         top    BF16 rounding per column, deskew, output register, valid, last and more tags
-``drain_collector``      top    drain capture, staging for 8 values per column, word assembly
-``bank_update``          top    two ``sram_256x128``, four ``fp32_adder``, written flags, read-modify-write, swap
-``readback``             top    bank reads behind a skid buffer on ``wg_valid``/``wg_ready``
-``ring_node``            top    ring registers on ``ring_clk``, status handshake, control handshake
-=======================  =====  ======================================================================================
+===================  =====  =========================================================================================
+unit                 level  contents
+===================  =====  =========================================================================================
+``fp8_multiplier``   tile   E5M2 x E4M3, exact product in FP32 encoding, combinational
+``fp32_adder``       both   two register stages, round to nearest even, subnormal results flushed to zero
+``dgrad_pe``         tile   weight and shadow weight registers, product register, adder, clock gates
+``wgrad_pe``         tile   product register, adder in a two-cycle loop, total register, drain registers, clock gates
+``bge_tile``         tile   four PE positions, gradient and activation lane registers, reset register
+``pass_sequencer``   top    stream parser, buffer ping-pong, launch rules, weight injection, lane tags
+``operand_buffers``  top    four ``sram_256x64`` and two sets of weight flops
+``gradient_skew``    top    row r of the gradient delayed 2r cycles, activation column c delayed c cycles
+``dgrad_output``     top    BF16 rounding per column, deskew, output register, valid, last and more tags
+``drain_collector``  top    drain capture, staging for 8 values per column, word assembly
+``bank_update``      top    two ``sram_256x128``, four ``fp32_adder``, written flags, read-modify-write, swap
+``readback``         top    bank reads behind a skid buffer on ``wg_valid``/``wg_ready``
+``ring_node``        top    ring registers on ``ring_clk``, status handshake, control handshake
+===================  =====  =========================================================================================
 
 Kit cells and macros are used only through wrappers: ``sram_256x64`` and ``sram_256x128`` (fakeram macros), ``clock_gate`` (an ICG cell whose test enable is ``scan_en``) and ``synchronizer`` (two flops).
 
@@ -76,14 +76,14 @@ DG PE
 
 With T the cycle in which the gradient register of PE (r, c) holds row b:
 
-======  =========================================================================
-cycle   DG PE (r, c)
-======  =========================================================================
-T       gradient register holds ``dY[b][r]``; the active weight is ``WT[r][c]``
-T+1     product register holds ``dY[b][r] x WT[r][c]``
-T+2     adder stage 1, from the product register and the partial sum from PE (r-1, c)
-T+3     adder stage 2 holds the partial sum, which is the input of PE (r+1, c)
-======  =========================================================================
+=====  =============================================================================
+cycle  DG PE (r, c)
+=====  =============================================================================
+T      gradient register holds ``dY[b][r]``; the active weight is ``WT[r][c]``
+T+1    product register holds ``dY[b][r] x WT[r][c]``
+T+2    adder stage 1, from the product register and the partial sum from PE (r-1, c)
+T+3    adder stage 2 holds the partial sum, which is the input of PE (r+1, c)
+=====  =============================================================================
 
 The top drives the partial-sum input of PE row 0 with +0. The bottom tiles' stage-2 registers hold ``dX[b][c]`` (before rounding) in cycle R + 20 + c + b.
 
@@ -96,14 +96,14 @@ The WG PE multiplies the gradient register by the activation register that holds
 
 With L the cycle in which the gradient register holds the last row n-1:
 
-======  =================================================================================================
-cycle   WG PE (r, c)
-======  =================================================================================================
-L+2     stage 2 holds the final sum of slot B (row n-2), which the total register takes; +0 for n = 1
-L+3     stage 2 holds the final sum of slot A (row n-1); stage 1 adds the total register to it
-L+5     stage 2 holds the merged sum ``dW[r][c]``
-L+6     the upper drain register holds ``dW[r][c]``
-======  =================================================================================================
+=====  =============================================================================================
+cycle  WG PE (r, c)
+=====  =============================================================================================
+L+2    stage 2 holds the final sum of slot B (row n-2), which the total register takes; +0 for n = 1
+L+3    stage 2 holds the final sum of slot A (row n-1); stage 1 adds the total register to it
+L+5    stage 2 holds the merged sum ``dW[r][c]``
+L+6    the upper drain register holds ``dW[r][c]``
+=====  =============================================================================================
 
 The merge uses stage 1 in L+3 and stage 2 in L+4, while row 0 of a following pass uses stage 1 no earlier than L+4. That is why the sequencer leaves two idle slots after every pass with ``wg``. The scheme does not depend on the parity of n.
 
@@ -156,12 +156,12 @@ When the update of a closing pass has written its last word and no read-back is 
 Clocks and resets
 -----------------
 
-=============  ========  =================  ===================================================
-clock          port      period             relation
-=============  ========  =================  ===================================================
-compute        ``clk``   1.25 ns (shift 10) 
-ring           ``ring_clk``  10 ns          asynchronous to ``clk``
-=============  ========  =================  ===================================================
+=======  ============  ==================  =======================
+clock    port          period              relation
+=======  ============  ==================  =======================
+compute  ``clk``       1.25 ns (shift 10)
+ring     ``ring_clk``  10 ns               asynchronous to ``clk``
+=======  ============  ==================  =======================
 
 Uncertainty is 40 ps for setup and 10 ps for hold on both clocks in both modes. The modes are ``func`` and ``shift``; in ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz.
 
@@ -184,20 +184,20 @@ The engine clock enters at the north edge. Each tile builds its own tree from it
 Budgets
 -------
 
-============================  ======================================================================================
-item                          derivation
-============================  ======================================================================================
-first data gradient           R to R + 20 + ``PE_COLUMNS``: 3 to PE (0, 0), ``PE_COLUMNS`` - 1 across, 3 in the top PE, 14 down, 1 to round and present. 28 cycles for 8 columns; limit 30
-256-row pass                  A to A + 323: 1 to the first read, 3 to slot T0, 256 rows, 60 to the last bank write, 3 to the first read-back word. Limit 340
-sustained input               256 rows every 258 slots with reused weights (two merge slots), 0.992 rows per cycle; each buffer is refilled in 257 cycles between its last read and its next first read, which leaves 3 cycles; limit 0.99
-tile clock latency            pin to flop at most 350 ps, skew within the tile 80 ps
-engine clock latency          root to tile pin at most 245 ps, root to any flop at most 595 ps, skew across the engine 100 ps, tile clock pins within 20 ps
-tile ports                    outputs leave by 16% of the period (output delay 1050 ps); inputs may use 84% (input delay 200 ps), because the partial-sum input feeds adder stage 1 directly; input hold window 50 ps for 20 ps of tile pin skew and 5% derate on the unshared branches of two neighbors at FF
-engine ports                  operand 500 ps, data-gradient output 560 ps, read-back 625 ps, ring 4 ns on ``ring_clk``, scan 40% of the 10 ns shift period
-static IR drop                3% of the supply, shared as 1% inside the tile and 2% at the engine, with 2 mW per 256x64 and 3.5 mW per 256x128 macro
-SLVT                          at most 28% of cells in the tile and at the top
-hold buffers                  under 8% of cell area
-============================  ======================================================================================
+====================  ================================================================================================================================================================================================================================================================================
+item                  derivation
+====================  ================================================================================================================================================================================================================================================================================
+first data gradient   R to R + 20 + ``PE_COLUMNS``: 3 to PE (0, 0), ``PE_COLUMNS`` - 1 across, 3 in the top PE, 14 down, 1 to round and present. 28 cycles for 8 columns; limit 30
+256-row pass          A to A + 323: 1 to the first read, 3 to slot T0, 256 rows, 60 to the last bank write, 3 to the first read-back word. Limit 340
+sustained input       256 rows every 258 slots with reused weights (two merge slots), 0.992 rows per cycle; each buffer is refilled in 257 cycles between its last read and its next first read, which leaves 3 cycles; limit 0.99
+tile clock latency    pin to flop at most 350 ps, skew within the tile 80 ps
+engine clock latency  root to tile pin at most 245 ps, root to any flop at most 595 ps, skew across the engine 100 ps, tile clock pins within 20 ps
+tile ports            outputs leave by 16% of the period (output delay 1050 ps); inputs may use 84% (input delay 200 ps), because the partial-sum input feeds adder stage 1 directly; input hold window 50 ps for 20 ps of tile pin skew and 5% derate on the unshared branches of two neighbors at FF
+engine ports          operand 500 ps, data-gradient output 560 ps, read-back 625 ps, ring 4 ns on ``ring_clk``, scan 40% of the 10 ns shift period
+static IR drop        3% of the supply, shared as 1% inside the tile and 2% at the engine, with 2 mW per 256x64 and 3.5 mW per 256x128 macro
+SLVT                  at most 28% of cells in the tile and at the top
+hold buffers          under 8% of cell area
+====================  ================================================================================================================================================================================================================================================================================
 
 Verification
 ------------

@@ -3,12 +3,12 @@ First synthesis and array size
 
 Both levels were synthesized at full size with the flow's Yosys script (``make tile-synth``, ``make engine-synth``) at the slow corner, with LVT and RVT cells and the delay-oriented ABC script of ``flow/synth.tcl``. The engine was synthesized with the tiles as black boxes.
 
-==========  =======  ====================  =====  ==============  ==============
-level       cells    cells without buffers  flops  area (um2)      SLVT
-==========  =======  ====================  =====  ==============  ==============
-bge_tile    21,330   19,248                 1,381  2,408.6         0%
-bge_engine  29,264   25,834                 5,407  3,841.3         0%
-==========  =======  ====================  =====  ==============  ==============
+==========  ======  =====================  =====  ==========  ====
+level       cells   cells without buffers  flops  area (um2)  SLVT
+==========  ======  =====================  =====  ==========  ====
+bge_tile    21,330  19,248                 1,381  2,408.6     0%
+bge_engine  29,264  25,834                 5,407  3,841.3     0%
+==========  ======  =====================  =====  ==========  ====
 
 The total is 16 x 21,330 + 29,264 = 370,544 cells with four tile columns, against about 12 x 21,330 + 26,000 = 282,000 with three (the top's skew, deskew and collector shrink by about a quarter). Four tile columns lie nearest the planned 370,000, so ``TILE_COLUMNS`` stays 4.
 
