@@ -2,7 +2,15 @@ source flow/library.tcl
 read_db $build/6_route.odb
 
 # fill and supplies
-filler_placement $final(fill_cells)
+# The placer fills each gap in the implant of its neighbours, so every flavour in the database
+# needs its own fillers.
+set fillers {}
+foreach vt [db_flavours] {
+  foreach cell $final(fill_cells) {
+    lappend fillers [regsub {_R$} $cell _[vt_tag $vt]]
+  }
+}
+filler_placement $fillers
 global_connect
 set violations [check_placement -verbose]
 if {$violations ne "" && $violations != 0} {
@@ -18,9 +26,21 @@ write_verilog $build/final.v
 # timing on extracted parasitics at each corner
 read_libraries $cts(corners)
 set ::clock_tree_built 1
-read_constraints
 source [kit_path setRC.tcl]
 extract_parasitics -ext_model_file [kit_path rcx_patterns.rules]
+write_spef $build/final.spef
+
+# The timer sees no wire capacitance from extract_parasitics alone, so the parasitics go in through
+# the SPEF, once for each corner. The port budgets take their reference register from the arrivals
+# at the time the SDC is read, and the SPEF is read again after it for the port loads that it sets.
+set corners [dict keys $cts(corners)]
+foreach name $corners {
+  read_spef -corner $name $build/final.spef
+}
+read_constraints
+foreach name $corners {
+  read_spef -corner $name $build/final.spef
+}
 require_constrained
 report_summary final.txt
 report_cells final.txt
@@ -29,4 +49,4 @@ puts [exec cat $build/reports/final.txt $build/reports/final_clock.txt]
 
 # picture of the routed tile
 set ::env(QT_QPA_PLATFORM) offscreen
-save_image -width 400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/reports/route.png
+save_image -width 280 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/reports/route.png

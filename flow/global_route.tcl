@@ -5,7 +5,9 @@ read_constraints
 source [kit_path setRC.tcl]
 set_wire_rc -clock -layer $cts(layer)
 set_routing_layers -signal $route(layers) -clock $cts(route_layers)
-set_global_routing_layer_adjustment $route(layers) $route(adjustment)
+foreach {layer adjustment} $route(adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_dont_use $place(dont_use)
 
 # global route, which stops on overflow

@@ -3,7 +3,8 @@ read_db $build/6_global_route.odb
 
 # detailed route
 set_routing_layers -signal $route(layers) -clock $cts(route_layers)
-detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $route(iterations) -verbose 1
+detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $route(iterations) -verbose 1
 
 # The router leaves its remaining violations in the report, one entry each.
 set file [open $build/reports/route_drc.rpt]

@@ -46,7 +46,11 @@ def main(design, def_file, gds_file):
     vias = [cell.name for cell in stream.each_cell() if cell.name.startswith("VIA")]
     if not vias:
         sys.exit("no via cells in the stream: the DEF lost its vias")
-    stream.write(gds_file)
+    # Without timestamps an unchanged layout streams to the same bytes.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    stream.write(gds_file + ".part", save)
+    os.replace(gds_file + ".part", gds_file)
     print(f"{gds_file}: {stream.cells()} cells, {len(vias)} via cells")
 
 

@@ -9,9 +9,11 @@ foreach file [liberty_files $corner [db_flavours]] {
 # The views are timed without the input driver, which write_timing_model would count into every arc.
 set ::input_driver ""
 set ::clock_tree_built 1
+
+# parasitics of the final stage, read again after the SDC for its port loads
+read_spef $build/final.spef
 read_constraints
-source [kit_path setRC.tcl]
-extract_parasitics -ext_model_file [kit_path rcx_patterns.rules]
+read_spef $build/final.spef
 
 set name [string tolower $corner]
 write_timing_model -library_name ${block_name}_$name -cell_name $block_name $build/views/${block_name}_$name.lib

@@ -6,6 +6,13 @@ synth = "build/bge_tile/synth.v"
 odb = "build/bge_tile/final.odb"
 gds = "build/bge_tile/final.gds"
 
+# memories of the engine bench, in which the tile is tested where it stands
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bge_tile_func.sdc"]

@@ -67,7 +67,9 @@ set cts(hold_margin) 15
 
 # routing, with M1 left to the cell pins and rails
 set route(layers) M2-M6
-set route(adjustment) 0.25
+# Heavy derating of M2 and M3 moves the longer nets onto M4 and M5. With a flat 0.25 the global
+# route left M4 and M5 under 10% used, and detailed routing stalled on M2 end-of-line rules.
+set route(adjustments) {M2 0.75 M3 0.6 M4 0.1 M5 0.1 M6 0.1}
 set route(congestion_iterations) 50
 set route(setup_margin) 10
 set route(hold_margin) 10
