@@ -3,15 +3,17 @@ Runs
 
 One row per run that decided something. Slack is at SS with 5% derate and 40 ps setup uncertainty, hold at the worst corner run; a dash means not measured in that run.
 
-====================  ==========  ============  ========  ========  =========  ========  ===  ==========  ===============================
-run                   level       stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um2)  record
-====================  ==========  ============  ========  ========  =========  ========  ===  ==========  ===============================
-synth-default-abc     bge_tile    placement     -273.6    -13,524   -56.9      -         -    1,948       First synthesis and array size
-synth-delay-abc       bge_tile    placement     -11.9     -24.7     -52.5      -         -    2,409       First synthesis and array size
-engine-first-synth    bge_engine  synthesis     -         -         -          -         -    3,841       First synthesis and array size
-tile-place-repair     bge_tile    placement     +30.7     0         -          -         -    2,451       Tile placement timing
-tile-cts              bge_tile    cts           +7.7      0         +13.8      -         -    -           Tile clock tree and hold repair
-tile-global-route     bge_tile    global route  +8.0      0         +13.9      0         -    -           Tile clock tree and hold repair
-engine-place-standin  bge_engine  placement     +18.0     0         +24.8      -         -    3,738       Engine floorplan and placement
-engine-cts-trial      bge_engine  cts           -158      -         -71        -         -    -           Engine floorplan and placement
-====================  ==========  ============  ========  ========  =========  ========  ===  ==========  ===============================
+====================  ==========  ============  ========  ========  =========  ========  =====  ==========  ===============================
+run                   level       stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    area (um2)  record
+====================  ==========  ============  ========  ========  =========  ========  =====  ==========  ===============================
+synth-default-abc     bge_tile    placement     -273.6    -13,524   -56.9      -         -      1,948       First synthesis and array size
+synth-delay-abc       bge_tile    placement     -11.9     -24.7     -52.5      -         -      2,409       First synthesis and array size
+engine-first-synth    bge_engine  synthesis     -         -         -          -         -      3,841       First synthesis and array size
+tile-place-repair     bge_tile    placement     +30.7     0         -          -         -      2,451       Tile placement timing
+tile-cts              bge_tile    cts           +7.7      0         +13.8      -         -      -           Tile clock tree and hold repair
+tile-global-route     bge_tile    global route  +8.0      0         +13.9      0         -      -           Tile clock tree and hold repair
+engine-place-standin  bge_engine  placement     +18.0     0         +24.8      -         -      3,738       Engine floorplan and placement
+engine-cts-trial      bge_engine  cts           -158      -         -71        -         -      -           Engine floorplan and placement
+tile-route-flat       bge_tile    detail route  -         -         -          0         3,719  -           Tile routing
+tile-route-layers     bge_tile    final         +30.2     0         +12.3      0         0      2,648       Tile routing
+====================  ==========  ============  ========  ========  =========  ========  =====  ==========  ===============================
