@@ -6,6 +6,7 @@ import pathlib
 import random
 import sys
 
+import corners
 from engine import (
     PE_ROWS, ROOT, Beat, Intervals, RingNode, Schedule, data_beat, descriptor,
     package_columns, ring_packet, weight_beats,
@@ -47,6 +48,10 @@ E5M2_MAX = 0x7B
 E4M3_NAN = 0x7F
 E4M3_MAX = 0x7E
 NEGATIVE = 0x80
+SPECIAL_GRADIENTS = [0x00, NEGATIVE, E5M2_INFINITY, E5M2_INFINITY | NEGATIVE, E5M2_NAN, 0x7D, 0x7F,
+                     E5M2_MAX, E5M2_MAX | NEGATIVE, 0x01, 0x81, 0x03, 0x04, 0x3C]
+SPECIAL_OPERANDS = [0x00, NEGATIVE, E4M3_NAN, E4M3_NAN | NEGATIVE, E4M3_MAX, E4M3_MAX | NEGATIVE,
+                    0x01, 0x81, 0x07, 0x08, 0x38]
 
 
 class Data:
@@ -77,6 +82,22 @@ class Data:
 
     def filler(self, bits):
         return self.random.getrandbits(bits)
+
+    def mixed_gradients(self, rows, chance):
+        result = self.gradients(rows)
+        for row in result:
+            for r in range(PE_ROWS):
+                if self.random.random() < chance:
+                    row[r] = self.random.choice(SPECIAL_GRADIENTS)
+        return result
+
+    def mixed_activations(self, rows, chance):
+        result = self.activations(rows)
+        for row in result:
+            for c in range(self.columns):
+                if self.random.random() < chance:
+                    row[c] = self.random.choice(SPECIAL_OPERANDS)
+        return result
 
 
 class RingRecord:
@@ -302,11 +323,53 @@ def write(address, data, hop=0, reserved=0):
 def workload():
     case = Case("workload", 11)
     segment = case.segment
+
+    # a one-row pass whose drain meets anything a PE releases as it leaves reset
+    segment.add_pass(1)
+    segment.add_pass(1, wg=True, block=15, at=3)
+
+    first = len(segment.specs)
     for k in range(10):
         segment.add_pass(256, load_weights=k == 0, dg=True, wg=True, block=(3 * k) % 16, close=k in (4, 9))
-    segment.window = (3, 9)
+    segment.window = (first + 3, first + 9)
     case.figures = FIGURE_ROWS
+    arithmetic_corners(case)
     return case
+
+
+def arithmetic_corners(case):
+    """Passes after the measured window that take every adder through its rare paths."""
+    data = case.data
+    columns = case.columns
+    segment = case.segment
+
+    # data-gradient chains against power-of-two weights
+    programs = corners.data_gradient_programs(data.random)
+    gradients = corners.data_gradient_rows(data.random, programs)
+    segment.add_pass(len(gradients), load_weights=True, weights=corners.data_gradient_weights(columns),
+                     dg=True, wg=True, block=13, gradients=gradients)
+
+    # weight-gradient episodes, two running sums per pass, every result +0
+    chains = corners.pack(data.random, corners.weight_gradient_episodes(data.random))
+    for first in range(0, len(chains), 2):
+        slot_a, slot_b = (chains[first:first + 2] + [[]])[:2]
+        gradients, activations = corners.slot_rows(data.random, slot_a, slot_b, columns)
+        segment.add_pass(len(gradients), dg=True, wg=True, block=0, gradients=gradients, activations=activations)
+
+    # merges where both operands are sums, one block each
+    for block, (slot_b, slot_a) in enumerate(corners.merge_cases(data.random), start=1):
+        gradients, activations = corners.slot_rows(data.random, slot_a, slot_b, columns)
+        segment.add_pass(len(gradients), dg=block % 2 == 0, wg=True, block=block,
+                         gradients=gradients, activations=activations)
+
+    # lane tags of short and data-gradient-only passes
+    segment.add_pass(20, dg=True)
+    segment.add_pass(1, wg=True, block=15)
+    segment.add_pass(2, dg=True, wg=True, block=15)
+
+    # special values through fresh weights, then the close
+    segment.add_pass(48, load_weights=True, dg=True, wg=True, block=14, close=True,
+                     gradients=data.mixed_gradients(48, 0.1), activations=data.mixed_activations(48, 0.1))
 
 
 def latency():
@@ -375,32 +438,11 @@ def special():
     columns = case.columns
     data = case.data
     segment = case.segment
-    specials_gradient = [0x00, NEGATIVE, E5M2_INFINITY, E5M2_INFINITY | NEGATIVE, E5M2_NAN, 0x7D, 0x7F,
-                         E5M2_MAX, E5M2_MAX | NEGATIVE, 0x01, 0x81, 0x03, 0x04, 0x3C]
-    specials_operand = [0x00, NEGATIVE, E4M3_NAN, E4M3_NAN | NEGATIVE, E4M3_MAX, E4M3_MAX | NEGATIVE,
-                        0x01, 0x81, 0x07, 0x08, 0x38]
-
-    def mixed_gradients(rows, chance):
-        result = data.gradients(rows)
-        for row in result:
-            for r in range(PE_ROWS):
-                if data.random.random() < chance:
-                    row[r] = data.random.choice(specials_gradient)
-        return result
-
-    def mixed_activations(rows, chance):
-        result = data.activations(rows)
-        for row in result:
-            for c in range(columns):
-                if data.random.random() < chance:
-                    row[c] = data.random.choice(specials_operand)
-        return result
-
     # weights with every special operand, one per position
-    weights = [[specials_operand[(r * columns + c) % len(specials_operand)] for c in range(columns)]
+    weights = [[SPECIAL_OPERANDS[(r * columns + c) % len(SPECIAL_OPERANDS)] for c in range(columns)]
                for r in range(PE_ROWS)]
     segment.add_pass(40, load_weights=True, weights=weights, dg=True, wg=True, block=1,
-                     gradients=mixed_gradients(40, 0.15), activations=mixed_activations(40, 0.15))
+                     gradients=data.mixed_gradients(40, 0.15), activations=data.mixed_activations(40, 0.15))
 
     # cancellation: a row and its negation, then largest values
     weights = [[E4M3_MAX if (r + c) % 2 else E4M3_MAX | NEGATIVE for c in range(columns)] for r in range(PE_ROWS)]
@@ -439,9 +481,9 @@ def special():
 
     # dense specials
     segment.add_pass(64, load_weights=True, dg=True, wg=True, block=6,
-                     gradients=mixed_gradients(64, 0.05), activations=mixed_activations(64, 0.05))
+                     gradients=data.mixed_gradients(64, 0.05), activations=data.mixed_activations(64, 0.05))
     segment.add_pass(33, wg=True, dg=True, block=7, close=True,
-                     gradients=mixed_gradients(33, 0.3), activations=mixed_activations(33, 0.02))
+                     gradients=data.mixed_gradients(33, 0.3), activations=data.mixed_activations(33, 0.02))
     return case
 
 
