@@ -16,4 +16,6 @@ engine-place-standin  bge_engine  placement     +18.0     0         +24.8      -
 engine-cts-trial      bge_engine  cts           -158      -         -71        -         -      -           Engine floorplan and placement
 tile-route-flat       bge_tile    detail route  -         -         -          0         3,719  -           Tile routing
 tile-route-layers     bge_tile    final         +30.2     0         +12.3      0         0      2,648       Tile routing
+mutants-first         bge_engine  function      -         -         -          -         -      -           First mutation run
+mutants-second        both        function      -         -         -          -         -      -           Second mutation run
 ====================  ==========  ============  ========  ========  =========  ========  =====  ==========  ===============================
