@@ -18,4 +18,5 @@ tile-route-flat       bge_tile    detail route  -         -         -          0
 tile-route-layers     bge_tile    final         +30.2     0         +12.3      0         0      2,648       Tile routing
 mutants-first         bge_engine  function      -         -         -          -         -      -           First mutation run
 mutants-second        both        function      -         -         -          -         -      -           Second mutation run
+tile-signoff          bge_tile    sign-off      +30.2     0         +12.3      0         0      2,627       Tile sign-off
 ====================  ==========  ============  ========  ========  =========  ========  =====  ==========  ===============================
