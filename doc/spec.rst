@@ -203,3 +203,9 @@ Verification
 ------------
 
 The reference model (``model/``) is bit-exact and follows the order of additions above. It writes the test cases in ``tests/cases/`` with the expected outputs and, for an idle engine, the cycle of each port event. The engine testbench is self-checking, tests every tile where it stands, and prints ``FIGURE pass_cycles``, ``FIGURE first_dgrad_cycles`` and ``FIGURE rows_per_cycle``. Its runs cover the sustained workload, back-to-back 256-row WG passes, short WG passes after a long one, bank reuse across closes, special values, DG-only and WG-only passes, ``dg_ready`` held low at launch and dropped inside a pass, read-back back-pressure with a close waiting, each reset alone in mid-traffic followed by an access on every port in the first cycle after it, and ring access across the crossing. The adder's flush is tested at unit level.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit a14861a, which added the reset register beside each tile. Later changes to the design's function are made as ECOs: the frozen RTL and scripts stay as they are so that ``make`` rebuilds the frozen database, and each ECO is a script on that database, with any RTL or test change as a patch in ``eco/`` that ``make`` applies to a copy. The die outlines at the specified utilization are 68.032 um square for the tile and 352.89 um square for the engine.
+
