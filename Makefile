@@ -112,3 +112,13 @@ ci:
 	tests/ci
 
 .PHONY: ci
+
+# every level from a clean build to GDS, then sign-off and the own checks
+signoff:
+	$(MAKE) tile-final tile-views
+	signoff run signoff/bge_tile.toml --record --out build/signoff_tile_full
+	$(MAKE) engine-final
+	signoff run signoff/bge_engine.toml --record --out build/signoff_engine
+	$(MAKE) own-checks
+
+.PHONY: signoff
