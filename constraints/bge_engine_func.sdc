@@ -16,6 +16,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
 if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
   # Shift is timed in its own mode. The flow sets scan_enable_free to keep shift paths in the repair.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # The tiles want scan_en about 500 ps ahead of their clock, which only the shift period gives, so the flow
+  # repairs the hold of scan_en here and leaves its setup to the shift mode.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # port loads and drivers

@@ -5,10 +5,16 @@ ENGINE_ENV := BLOCK=bge_engine THREADS=$(ENGINE_THREADS) QT_QPA_PLATFORM=offscre
 ENGINE_OPENROAD := openroad -exit -no_init -threads $(ENGINE_THREADS)
 ENGINE_COMMON := flow/library.tcl flow/bge_engine/setup.tcl flow/bge_engine/views.tcl
 ENGINE_VIEWS = $(wildcard $(or $(TILE_VIEWS),build/bge_tile/views)/bge_tile*)
+ENGINE_TILE_GDS = build/bge_tile/final.gds
 
 ENGINE_INPUTS_synth := flow/synth.tcl flow/bge_engine/synth.tcl
 ENGINE_INPUTS_floorplan := flow/bge_engine/floorplan.tcl flow/bge_engine/pins.tcl flow/bge_engine/pdn.tcl flow/bge_tile/setup.tcl
-ENGINE_INPUTS_place := flow/bge_engine/place.tcl constraints/bge_engine_func.sdc
+ENGINE_INPUTS_scan := flow/scan.tcl
+ENGINE_INPUTS_place := flow/bge_engine/global_place.tcl flow/bge_engine/place.tcl constraints/bge_engine_func.sdc
+ENGINE_INPUTS_cts := flow/bge_engine/backend.tcl flow/bge_engine/clock.tcl flow/bge_engine/cts_repair.tcl constraints/bge_engine_func.sdc
+ENGINE_INPUTS_route := flow/bge_engine/backend.tcl flow/bge_engine/global_route.tcl flow/route.tcl constraints/bge_engine_func.sdc
+ENGINE_INPUTS_final := flow/bge_engine/backend.tcl flow/bge_engine/final.tcl flow/bge_engine/stream.py constraints/bge_engine_func.sdc \
+	$(wildcard $(ENGINE_TILE_GDS))
 
 engine_stage = @mkdir -p $(ENGINE_BUILD)/logs $(ENGINE_BUILD)/reports; echo "bge_engine: $(1)"; \
 	$(ENGINE_ENV) $(2) > $(ENGINE_BUILD)/logs/$(1).log 2>&1 || { tail -n 40 $(ENGINE_BUILD)/logs/$(1).log; exit 1; }
@@ -22,11 +28,31 @@ $(ENGINE_BUILD)/synth.v: $(ENGINE_BUILD)/stamps/synth
 $(ENGINE_BUILD)/2_floorplan.odb: $(ENGINE_BUILD)/synth.v $(ENGINE_BUILD)/stamps/floorplan
 	$(call engine_stage,floorplan,$(ENGINE_OPENROAD) flow/bge_engine/floorplan.tcl)
 
-$(ENGINE_BUILD)/3_place.odb: $(ENGINE_BUILD)/2_floorplan.odb $(ENGINE_BUILD)/stamps/place
+$(ENGINE_BUILD)/3_scan.odb: $(ENGINE_BUILD)/2_floorplan.odb $(ENGINE_BUILD)/stamps/scan
+	$(call engine_stage,scan,$(ENGINE_OPENROAD) flow/scan.tcl)
+
+$(ENGINE_BUILD)/4_place.odb: $(ENGINE_BUILD)/3_scan.odb $(ENGINE_BUILD)/stamps/place
+	$(call engine_stage,global_place,$(ENGINE_OPENROAD) flow/bge_engine/global_place.tcl)
 	$(call engine_stage,place,$(ENGINE_OPENROAD) flow/bge_engine/place.tcl)
+
+$(ENGINE_BUILD)/5_cts.odb: $(ENGINE_BUILD)/4_place.odb $(ENGINE_BUILD)/stamps/cts
+	$(call engine_stage,cts,$(ENGINE_OPENROAD) flow/bge_engine/clock.tcl)
+	$(call engine_stage,cts_repair,$(ENGINE_OPENROAD) flow/bge_engine/cts_repair.tcl)
+
+$(ENGINE_BUILD)/6_route.odb: $(ENGINE_BUILD)/5_cts.odb $(ENGINE_BUILD)/stamps/route
+	$(call engine_stage,global_route,$(ENGINE_OPENROAD) flow/bge_engine/global_route.tcl)
+	$(call engine_stage,route,$(ENGINE_OPENROAD) flow/route.tcl)
+
+$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/6_route.odb $(ENGINE_BUILD)/stamps/final
+	$(call engine_stage,final,$(ENGINE_OPENROAD) flow/bge_engine/final.tcl)
+	$(call engine_stage,stream,$${PYTHON_EXE:-python3} flow/bge_engine/stream.py $(ENGINE_BUILD)/final.def $(ENGINE_TILE_GDS) $@)
 
 engine-synth: $(ENGINE_BUILD)/synth.v
 engine-floorplan: $(ENGINE_BUILD)/2_floorplan.odb
-engine-place: $(ENGINE_BUILD)/3_place.odb
+engine-scan: $(ENGINE_BUILD)/3_scan.odb
+engine-place: $(ENGINE_BUILD)/4_place.odb
+engine-cts: $(ENGINE_BUILD)/5_cts.odb
+engine-route: $(ENGINE_BUILD)/6_route.odb
+engine-final: $(ENGINE_BUILD)/final.gds
 
-.PHONY: engine-synth engine-floorplan engine-place
+.PHONY: engine-synth engine-floorplan engine-scan engine-place engine-cts engine-route engine-final

@@ -58,14 +58,20 @@ set pdn(m8_cut_pitch) 0.114
 set pdn(bump_pitch) 50
 set pdn(pad_size) 16
 
-# clock tree
-set clock(layer) M5
-set clock(root_buffer) BUFx12f_ASAP7_75t_L
-set clock(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock(tile_pin_latency) 245
-set clock(tile_pin_spread) 20
-set clock(flop_latency) 595
-set clock(skew) 100
+# scan
+set scan(enable) scan_en
+set scan(inputs) scan_in
+set scan(outputs) scan_out
+set scan(swap) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2}
+set scan(not_last) {*_sync.meta*}
+set scan(strip) 1.08
+set scan(buffer) BUFx2_ASAP7_75t_L
 
 # placement
 set place(density) 0.55
+set place(layers) M2-M7
+set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQNx3* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+set place(setup_margin) 40
+
+# The later stages read their settings from a file of their own, so that a change there reruns only them.
+source flow/bge_engine/backend.tcl

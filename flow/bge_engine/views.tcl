@@ -45,3 +45,31 @@ proc read_macro_libraries {} {
     read_liberty $file
   }
 }
+
+# macro views at each corner of a session, as {name kit_corner ...}
+proc read_macro_corners {corners} {
+  dict for {name corner} $corners {
+    foreach file [macro_libraries $corner] {
+      read_liberty -corner $name $file
+    }
+  }
+}
+
+# The viewer leaves out cells under a few pixels, so the picture is drawn large and then scaled down.
+proc save_picture {file args} {
+  set large [file rootname $file]_large.png
+  save_image -resolution 0.12 {*}$args $large
+  exec convert $large -resize 600x600 -colors 64 -strip $file
+  file delete $large
+}
+
+# display options that hide every layer in the list
+proc hidden_layers {names} {
+  set options {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT} && [matches_any $names [$layer getName]]} {
+      lappend options -display_option [list Layers/[$layer getName] false]
+    }
+  }
+  return $options
+}

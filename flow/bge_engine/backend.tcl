@@ -1,0 +1,42 @@
+# clock tree
+set clock(layer) M5
+set clock(root_buffer) BUFx16f_ASAP7_75t_L
+set clock(row_buffer) BUFx12f_ASAP7_75t_L
+set clock(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock(cluster_size) 30
+set clock(cluster_diameter) 50
+# tile tree buffers sit this far above the clock pins, inside the channel's rows
+set clock(channel_offset) 3
+set clock(repeater_distance) 100
+# register regions on each side of the array
+set clock(region_parts) {north 1 west 2 south 4}
+# levels that a clock gate moves up the register tree, for the branch below it
+set clock(gate_lift) 2
+set clock(delay_buffer) BUFx2_ASAP7_75t_L
+set clock(trim_step) 10
+# about the delay of one trim buffer, so that a far branch takes several in one round
+set clock(trim_delay) 18
+set clock(trim_rounds) 30
+set clock(tile_pin_latency) 245
+set clock(tile_pin_spread) 20
+set clock(flop_latency) 595
+set clock(skew) 100
+
+# repair after the tree, at the slow and fast corners
+set cts(corners) {slow SS fast FF}
+set cts(layer) M5
+set cts(route_layers) M4-M7
+set cts(setup_margin) 20
+set cts(hold_margin) 15
+
+# routing on M2 to M7, the m6 bands kept free by obstructions
+set route(layers) M2-M7
+set route(adjustments) {M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set route(congestion_iterations) 50
+set route(setup_margin) 10
+set route(hold_margin) 10
+set route(setup_limit) 20
+set route(iterations) 64
+
+# fill
+set final(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
