@@ -19,4 +19,5 @@ tile-route-layers     bge_tile    final         +30.2     0         +12.3      0
 mutants-first         bge_engine  function      -         -         -          -         -      -           First mutation run
 mutants-second        both        function      -         -         -          -         -      -           Second mutation run
 tile-signoff          bge_tile    sign-off      +30.2     0         +12.3      0         0      2,627       Tile sign-off
+engine-cts-designed   bge_engine  global route  +4.6      -         +11.0      0         -      -           Engine clock tree
 ====================  ==========  ============  ========  ========  =========  ========  =====  ==========  ===============================

@@ -26,8 +26,8 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 | SLVT share, tile | at most 28% of cells | 0.8% | tile final netlist |
 | tile static IR drop | at most 1% (the tile's share of 3%) | 0.17% | tile sign-off bench, power and ir checks |
 | tile utilization at the start | 58% | 57.8% | `make tile-floorplan` |
-| engine setup and hold | not negative at SS and FF | open: not routed | - |
-| engine clock latency and skew | 245 ps to tile pins, 595 ps to any flop, 100 ps skew | open | runs/engine_placement.rst |
+| engine setup and hold | not negative at SS and FF | +4.6 ps, +11.0 ps after the tree, on estimates; not routed | runs/engine_clock_tree.rst |
+| engine clock latency and skew | 245 ps to tile pins, 595 ps to any flop, 100 ps skew | tile pins 276 to 290 ps (missed), registers 421 to 481 ps, skew 60 ps, at SS before routing | runs/engine_clock_tree.rst |
 | tile models against flat timing | within 10 ps | open: not yet run on routed views | - |
 | engine static IR drop | at most 2% | open (flow estimate 0.39%) | runs/engine_placement.rst |
 | cells | tile about 22,000, top about 16,000 | tile 21,330, top 29,038 | runs/first_synthesis.rst |
@@ -37,7 +37,7 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 The RTL is frozen (commit a14861a). The reference model, the engine testbench and its twelve runs, coverage and the mutation bars pass at both levels.
 
 - **Tile (`bge_tile`): signed off.** A full `signoff run` gave SIGNOFF PASS (runs/tile_signoff.rst): routed clean to GDS, with its LEF, Liberty at SS, TT and FF, netlist, SPEF and pin order.
-- **Engine (`bge_engine`): open.** Synthesized, floorplanned, placed and clock-tree built with the tile's views; routing, its GDS and its sign-off run are not finished, so its timing, clock, IR and deck figures above are open.
+- **Engine (`bge_engine`): open.** Synthesized, floorplanned, scan-stitched, placed and clock-tree built with the tile's views, and globally routed without overflow. Detailed routing did not finish (the tile abstract's 16,588 obstructions per tile make it slow), so there is no engine GDS or sign-off run yet, and the engine's timing, IR and deck figures are open. The tile clock pins miss their 245 ps budget by 31 to 45 ps.
 - **Own checks** (`checks/`, `make own-checks`): scan shift through every chain, flat timing across the hierarchy, tile models against flat timing, clock latency and skew, SLVT share and hold-buffer area. They need the routed engine for their final figures.
 
 `make ci` runs in about 40 minutes on this machine, over its aim of 20, because the mutation check alone takes about 25 minutes.
