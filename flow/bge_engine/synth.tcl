@@ -13,6 +13,9 @@ set ::env(RTL_FILES) [lsearch -all -inline -exact -not $sources $tile_source]
 
 # Without a Liberty view yet, the tile is elaborated alone and emptied to its ports.
 if {![file exists [tile_view _[string tolower $kit(corner)].lib]]} {
+  foreach file [liberty_files] {
+    read_liberty -lib $file
+  }
   read_slang -D SYNTHESIS --top $tile(name) --compat=vcs --ignore-assertions {*}$sources
   blackbox $tile(name)
 }
