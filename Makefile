@@ -106,6 +106,7 @@ endif
 
 # engine and the project's own checks
 include flow/bge_engine/engine.mk
+include checks/checks.mk
 
 # the test command of every landing
 ci:
@@ -116,9 +117,9 @@ ci:
 # every level from a clean build to GDS, then sign-off and the own checks
 signoff:
 	$(MAKE) tile-final tile-views
-	signoff run signoff/bge_tile.toml --record --out build/signoff_tile_full
+	signoff run signoff/bge_tile.toml --record
 	$(MAKE) engine-final
-	signoff run signoff/bge_engine.toml --record --out build/signoff_engine
+	signoff run signoff/bge_engine.toml --record
 	$(MAKE) own-checks
 
 .PHONY: signoff

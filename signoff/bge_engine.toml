@@ -24,7 +24,7 @@ name = "fakeram_256x128"
 name = "bge_tile"
 lef = "build/bge_tile/views/bge_tile.lef"
 gds = "build/bge_tile/final.gds"
-report = "build/signoff_tile_full/report.json"
+report = "build/signoff/bge_tile/report.json"
 lib = { slow = "build/bge_tile/views/bge_tile_ss.lib", typical = "build/bge_tile/views/bge_tile_tt.lib", fast = "build/bge_tile/views/bge_tile_ff.lib" }
 
 [[inserted]]
