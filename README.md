@@ -20,12 +20,13 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 | tile setup at SS, all modes | not negative | +30.2 ps | tile sign-off run, runs/tile_route.rst |
 | tile hold at SS and FF | not negative | +28.7 ps, +12.3 ps | tile sign-off run |
 | tile DRC, LVS, routing | clean | 0 markers, LVS and routing pass | tile sign-off run |
-| tile clock latency, pin to flop | at most 350 ps | 161 to 222 ps at SS (mean 192) | tile sign-off run and `make tile-views` |
-| tile skew | at most 80 ps | 61 ps at SS | `make tile-views` |
-| tile hold buffers | under 8% of cell area | 4.47% | `make tile-cts`, runs/tile_clock_tree.rst |
-| SLVT share, tile | at most 28% of cells | 0.8% | tile final netlist |
+| tile clock latency, pin to flop | at most 350 ps | 161 to 222 ps at SS (mean 192); 129 to 151 ps at TT | tile sign-off run; `checks/clock_tree.tcl` |
+| tile skew | at most 80 ps | 61 ps at SS, 22 ps at TT | `make tile-views`; `checks/clock_tree.tcl` |
+| tile hold buffers | under 8% of cell area | 4.47% | `checks/hold_buffers.tcl`, runs/tile_clock_tree.rst |
+| SLVT share, tile | at most 28% of cells | 1.2% | `checks/vt_share.py` on the tile's final netlist |
 | tile static IR drop | at most 1% (the tile's share of 3%) | 0.17% | tile sign-off bench, power and ir checks |
 | tile utilization at the start | 58% | 57.8% | `make tile-floorplan` |
+| tile scan chains | shift through every chain | 2 chains, 690 and 691 flops, 0 wrong bits | `checks/scan_shift` on the tile's final netlist |
 | engine setup and hold | not negative at SS and FF | +4.6 ps, +11.0 ps after the tree, on estimates; not routed | runs/engine_clock_tree.rst |
 | engine clock latency and skew | 245 ps to tile pins, 595 ps to any flop, 100 ps skew | tile pins 276 to 290 ps (missed), registers 421 to 481 ps, skew 60 ps, at SS before routing | runs/engine_clock_tree.rst |
 | tile models against flat timing | within 10 ps | open: not yet run on routed views | - |
@@ -38,7 +39,7 @@ The RTL is frozen (commit a14861a). The reference model, the engine testbench an
 
 - **Tile (`bge_tile`): signed off.** A full `signoff run` gave SIGNOFF PASS (runs/tile_signoff.rst): routed clean to GDS, with its LEF, Liberty at SS, TT and FF, netlist, SPEF and pin order.
 - **Engine (`bge_engine`): open.** Synthesized, floorplanned, scan-stitched, placed and clock-tree built with the tile's views, and globally routed without overflow. Detailed routing did not finish (the tile abstract's 16,588 obstructions per tile make it slow), so there is no engine GDS or sign-off run yet, and the engine's timing, IR and deck figures are open. The tile clock pins miss their 245 ps budget by 31 to 45 ps.
-- **Own checks** (`checks/`, `make own-checks`): scan shift through every chain, flat timing across the hierarchy, tile models against flat timing, clock latency and skew, SLVT share and hold-buffer area. They need the routed engine for their final figures.
+- **Own checks** (`checks/`, `make own-checks`): scan shift through every chain, flat timing across the hierarchy, tile models against flat timing, clock latency and skew, SLVT share and hold-buffer area. They pass on the routed tile; those that need the routed engine have not run and stand in signoff/pending.
 
 `make ci` runs in about 40 minutes on this machine, over its aim of 20, because the mutation check alone takes about 25 minutes.
 
