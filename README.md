@@ -28,8 +28,8 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 | tile utilization at the start | 58% | 57.8% | `make tile-floorplan` |
 | tile scan chains | shift through every chain | 2 chains, 690 and 691 flops, 0 wrong bits | `checks/scan_shift` on the tile's final netlist |
 | engine setup and hold | not negative at SS and FF | +4.6 ps, +11.0 ps after the tree, on estimates; not routed | runs/engine_clock_tree.rst |
-| engine clock latency and skew | 245 ps to tile pins, 595 ps to any flop, 100 ps skew | tile pins 276 to 290 ps (missed), registers 421 to 481 ps, skew 60 ps, at SS before routing | runs/engine_clock_tree.rst |
-| tile models against flat timing | within 10 ps | open: not yet run on routed views | - |
+| engine clock latency and skew | 245 ps to tile pins, 595 ps to any flop, 100 ps skew | at SS: tile pins 276 to 290 ps (missed), registers 421 to 481 ps, skew 60 ps; at TT: tile pins 203 to 222 ps, any flop at most 385 ps, skew 60.5 ps; before routing | runs/engine_clock_tree.rst, `checks/clock_tree.tcl` |
+| tile models against flat timing | within 10 ps | missed: 6,400 to 8,550 of 10,464 slacks differ by more than 10 ps (median 17 to 33 ps), on the unrouted engine | `checks/model_vs_flat.tcl`, signoff/pending |
 | engine static IR drop | at most 2% | open (flow estimate 0.39%) | runs/engine_placement.rst |
 | cells | tile about 22,000, top about 16,000 | tile 21,330, top 29,038 | runs/first_synthesis.rst |
 
