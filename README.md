@@ -41,7 +41,7 @@ The RTL is frozen (commit a14861a). The reference model, the engine testbench an
 - **Engine (`bge_engine`): open.** Synthesized, floorplanned, scan-stitched, placed and clock-tree built with the tile's views, and globally routed without overflow. Detailed routing did not finish (the tile abstract's 16,588 obstructions per tile make it slow), so there is no engine GDS or sign-off run yet, and the engine's timing, IR and deck figures are open. The tile clock pins miss their 245 ps budget by 31 to 45 ps.
 - **Own checks** (`checks/`, `make own-checks`): scan shift through every chain, flat timing across the hierarchy, tile models against flat timing, clock latency and skew, SLVT share and hold-buffer area. They pass on the routed tile; those that need the routed engine have not run and stand in signoff/pending.
 
-`make ci` runs in about 40 minutes on this machine, over its aim of 20, because the mutation check alone takes about 25 minutes.
+`make ci` took 29 minutes on a clean clone of commit 4a030f3, over its aim of 20, because the engine's bench, coverage and mutation checks take about 15 minutes.
 
 ## Tools
 
