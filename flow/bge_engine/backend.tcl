@@ -28,6 +28,11 @@ set cts(layer) M5
 set cts(route_layers) M4-M7
 set cts(setup_margin) 20
 set cts(hold_margin) 15
+# Hold repair may use the kit's delay cells, which the placement list bars for their weak drive: they give
+# more delay per area than BUFx2. Most hold misses here are scan shift paths between neighbouring flops
+# (about 2,950 of 3,836 endpoints before repair at FF), which repair with BUFx2 alone took 7.7% of the
+# cell area for.
+set cts(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing on M2 to M7, the m6 bands kept free by obstructions
 set route(layers) M2-M7
@@ -36,6 +41,7 @@ set route(congestion_iterations) 50
 set route(setup_margin) 10
 set route(hold_margin) 10
 set route(setup_limit) 20
+set route(repair_rounds) 3
 set route(iterations) 64
 
 # fill

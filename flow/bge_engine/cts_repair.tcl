@@ -15,7 +15,9 @@ estimate_parasitics -placement
 
 # repair against the tree, at both corners
 repair_timing -setup -setup_margin $cts(setup_margin)
+unset_dont_use $cts(hold_cells)
 repair_timing -hold -hold_margin $cts(hold_margin)
+set_dont_use $cts(hold_cells)
 detailed_placement
 optimize_mirroring
 set violations [check_placement -verbose]

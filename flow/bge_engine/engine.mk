@@ -1,8 +1,11 @@
-# engine, on four threads whatever the tile uses
+# engine, on four threads whatever the tile uses, and eight for detailed routing, which takes most of
+# the time; each count is pinned, since a run repeats exactly only at the same count
 ENGINE_BUILD := build/bge_engine
 ENGINE_THREADS := 4
-ENGINE_ENV := BLOCK=bge_engine THREADS=$(ENGINE_THREADS) QT_QPA_PLATFORM=offscreen
-ENGINE_OPENROAD := openroad -exit -no_init -threads $(ENGINE_THREADS)
+ENGINE_THREADS_route := 8
+engine_threads = $(or $(ENGINE_THREADS_$(1)),$(ENGINE_THREADS))
+engine_env = BLOCK=bge_engine THREADS=$(call engine_threads,$(1)) QT_QPA_PLATFORM=offscreen
+engine_openroad = openroad -exit -no_init -threads $(call engine_threads,$(1))
 ENGINE_COMMON := flow/library.tcl flow/bge_engine/setup.tcl flow/bge_engine/views.tcl
 ENGINE_VIEWS = $(wildcard $(or $(TILE_VIEWS),build/bge_tile/views)/bge_tile*)
 ENGINE_TILE_GDS = build/bge_tile/final.gds
@@ -17,34 +20,34 @@ ENGINE_INPUTS_final := flow/bge_engine/backend.tcl flow/bge_engine/final.tcl flo
 	$(wildcard $(ENGINE_TILE_GDS))
 
 engine_stage = @mkdir -p $(ENGINE_BUILD)/logs $(ENGINE_BUILD)/reports; echo "bge_engine: $(1)"; \
-	$(ENGINE_ENV) $(2) > $(ENGINE_BUILD)/logs/$(1).log 2>&1 || { tail -n 40 $(ENGINE_BUILD)/logs/$(1).log; exit 1; }
+	$(call engine_env,$(1)) $(2) > $(ENGINE_BUILD)/logs/$(1).log 2>&1 || { tail -n 40 $(ENGINE_BUILD)/logs/$(1).log; exit 1; }
 
 $(ENGINE_BUILD)/stamps/%: FORCE
-	@$(ENGINE_ENV) tclsh flow/stamp.tcl $@ $* $(ENGINE_COMMON) $(ENGINE_VIEWS) $(ENGINE_INPUTS_$*)
+	@$(call engine_env,$*) tclsh flow/stamp.tcl $@ $* $(ENGINE_COMMON) $(ENGINE_VIEWS) $(ENGINE_INPUTS_$*)
 
 $(ENGINE_BUILD)/synth.v: $(ENGINE_BUILD)/stamps/synth
 	$(call engine_stage,synth,yosys -c flow/bge_engine/synth.tcl)
 
 $(ENGINE_BUILD)/2_floorplan.odb: $(ENGINE_BUILD)/synth.v $(ENGINE_BUILD)/stamps/floorplan
-	$(call engine_stage,floorplan,$(ENGINE_OPENROAD) flow/bge_engine/floorplan.tcl)
+	$(call engine_stage,floorplan,$(call engine_openroad,floorplan) flow/bge_engine/floorplan.tcl)
 
 $(ENGINE_BUILD)/3_scan.odb: $(ENGINE_BUILD)/2_floorplan.odb $(ENGINE_BUILD)/stamps/scan
-	$(call engine_stage,scan,$(ENGINE_OPENROAD) flow/scan.tcl)
+	$(call engine_stage,scan,$(call engine_openroad,scan) flow/scan.tcl)
 
 $(ENGINE_BUILD)/4_place.odb: $(ENGINE_BUILD)/3_scan.odb $(ENGINE_BUILD)/stamps/place
-	$(call engine_stage,global_place,$(ENGINE_OPENROAD) flow/bge_engine/global_place.tcl)
-	$(call engine_stage,place,$(ENGINE_OPENROAD) flow/bge_engine/place.tcl)
+	$(call engine_stage,global_place,$(call engine_openroad,global_place) flow/bge_engine/global_place.tcl)
+	$(call engine_stage,place,$(call engine_openroad,place) flow/bge_engine/place.tcl)
 
 $(ENGINE_BUILD)/5_cts.odb: $(ENGINE_BUILD)/4_place.odb $(ENGINE_BUILD)/stamps/cts
-	$(call engine_stage,cts,$(ENGINE_OPENROAD) flow/bge_engine/clock.tcl)
-	$(call engine_stage,cts_repair,$(ENGINE_OPENROAD) flow/bge_engine/cts_repair.tcl)
+	$(call engine_stage,cts,$(call engine_openroad,cts) flow/bge_engine/clock.tcl)
+	$(call engine_stage,cts_repair,$(call engine_openroad,cts_repair) flow/bge_engine/cts_repair.tcl)
 
 $(ENGINE_BUILD)/6_route.odb: $(ENGINE_BUILD)/5_cts.odb $(ENGINE_BUILD)/stamps/route
-	$(call engine_stage,global_route,$(ENGINE_OPENROAD) flow/bge_engine/global_route.tcl)
-	$(call engine_stage,route,$(ENGINE_OPENROAD) flow/route.tcl)
+	$(call engine_stage,global_route,$(call engine_openroad,global_route) flow/bge_engine/global_route.tcl)
+	$(call engine_stage,route,$(call engine_openroad,route) flow/route.tcl)
 
 $(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/6_route.odb $(ENGINE_BUILD)/stamps/final
-	$(call engine_stage,final,$(ENGINE_OPENROAD) flow/bge_engine/final.tcl)
+	$(call engine_stage,final,$(call engine_openroad,final) flow/bge_engine/final.tcl)
 	$(call engine_stage,stream,$${PYTHON_EXE:-python3} flow/bge_engine/stream.py $(ENGINE_BUILD)/final.def $(ENGINE_TILE_GDS) $@)
 
 engine-synth: $(ENGINE_BUILD)/synth.v

@@ -16,14 +16,25 @@ set_dont_use $place(dont_use)
 global_route -congestion_iterations $route(congestion_iterations) -verbose \
   -congestion_report_file $build/reports/congestion.rpt
 
-# repair on routed parasitics
+# Repair on routed parasitics. Legalizing the repaired cells and routing their nets again changes the
+# parasitics (one run lost 40 ps of setup there, on a net of 67 loads), so repair repeats on the new
+# routes until both checks meet or the rounds run out.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $route(setup_margin)
-repair_timing -hold -hold_margin $route(hold_margin)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+for {set round 1} {1} {incr round} {
+  repair_timing -setup -setup_margin $route(setup_margin)
+  unset_dont_use $cts(hold_cells)
+  repair_timing -hold -hold_margin $route(hold_margin)
+  set_dont_use $cts(hold_cells)
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+  estimate_parasitics -global_routing
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "repair round %d: worst setup slack %.1f ps, hold %.1f ps" $round $setup $hold]
+  if {($setup >= 0 && $hold >= 0) || $round >= $route(repair_rounds)} break
+}
 global_connect
 
 # report
