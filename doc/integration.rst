@@ -37,4 +37,4 @@ The operand input is on the west edge, the data-gradient output and weight-gradi
 Tile abutment
 -------------
 
-All 16 tiles are one layout in R0. Each output pin of a tile sits exactly opposite its input on the facing edge, so the tile pitch of 76.032 um (44 band periods) leaves straight 8 um channels between neighbours. Gradient pins are on M4 and all north and south pins on M5. The tile's supply pins are on M6 between the bands, and the engine joins them from M7.
+All 16 tiles are one layout in R0. Each output pin of a tile sits exactly opposite its input on the facing edge, so the tile pitch of 76.032 um (44 band periods) leaves straight 8 um channels between neighbours. Gradient pins are on M4 and all north and south pins on M5. The tile's supply pins are on M6 between the bands, and the engine joins them from M7. The tile's abstract covers M1 to M5 whole, so nothing of the engine is routed across a tile below M6; on M6 it keeps the tile's own shapes, and the bands are free.

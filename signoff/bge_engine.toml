@@ -1,5 +1,7 @@
 include = "signoff/bge_engine.limits.toml"
 design = "designs/bge_engine.json"
+# The engine holds 16 tiles beside its own cells: each tool gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/bge_engine/synth.v"

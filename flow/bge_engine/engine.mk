@@ -15,7 +15,8 @@ ENGINE_INPUTS_floorplan := flow/bge_engine/floorplan.tcl flow/bge_engine/pins.tc
 ENGINE_INPUTS_scan := flow/scan.tcl
 ENGINE_INPUTS_place := flow/bge_engine/global_place.tcl flow/bge_engine/place.tcl constraints/bge_engine_func.sdc
 ENGINE_INPUTS_cts := flow/bge_engine/backend.tcl flow/bge_engine/clock.tcl flow/bge_engine/cts_repair.tcl constraints/bge_engine_func.sdc
-ENGINE_INPUTS_route := flow/bge_engine/backend.tcl flow/bge_engine/global_route.tcl flow/route.tcl constraints/bge_engine_func.sdc
+ENGINE_INPUTS_global_route := flow/bge_engine/backend.tcl flow/bge_engine/global_route.tcl constraints/bge_engine_func.sdc
+ENGINE_INPUTS_route := flow/bge_engine/backend.tcl flow/bge_engine/route.tcl
 ENGINE_INPUTS_final := flow/bge_engine/backend.tcl flow/bge_engine/final.tcl flow/bge_engine/stream.py constraints/bge_engine_func.sdc \
 	$(wildcard $(ENGINE_TILE_GDS))
 
@@ -42,9 +43,11 @@ $(ENGINE_BUILD)/5_cts.odb: $(ENGINE_BUILD)/4_place.odb $(ENGINE_BUILD)/stamps/ct
 	$(call engine_stage,cts,$(call engine_openroad,cts) flow/bge_engine/clock.tcl)
 	$(call engine_stage,cts_repair,$(call engine_openroad,cts_repair) flow/bge_engine/cts_repair.tcl)
 
-$(ENGINE_BUILD)/6_route.odb: $(ENGINE_BUILD)/5_cts.odb $(ENGINE_BUILD)/stamps/route
+$(ENGINE_BUILD)/6_global_route.odb: $(ENGINE_BUILD)/5_cts.odb $(ENGINE_BUILD)/stamps/global_route
 	$(call engine_stage,global_route,$(call engine_openroad,global_route) flow/bge_engine/global_route.tcl)
-	$(call engine_stage,route,$(call engine_openroad,route) flow/route.tcl)
+
+$(ENGINE_BUILD)/6_route.odb: $(ENGINE_BUILD)/6_global_route.odb $(ENGINE_BUILD)/stamps/route
+	$(call engine_stage,route,$(call engine_openroad,route) flow/bge_engine/route.tcl)
 
 $(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/6_route.odb $(ENGINE_BUILD)/stamps/final
 	$(call engine_stage,final,$(call engine_openroad,final) flow/bge_engine/final.tcl)
@@ -55,7 +58,8 @@ engine-floorplan: $(ENGINE_BUILD)/2_floorplan.odb
 engine-scan: $(ENGINE_BUILD)/3_scan.odb
 engine-place: $(ENGINE_BUILD)/4_place.odb
 engine-cts: $(ENGINE_BUILD)/5_cts.odb
+engine-global-route: $(ENGINE_BUILD)/6_global_route.odb
 engine-route: $(ENGINE_BUILD)/6_route.odb
 engine-final: $(ENGINE_BUILD)/final.gds
 
-.PHONY: engine-synth engine-floorplan engine-scan engine-place engine-cts engine-route engine-final
+.PHONY: engine-synth engine-floorplan engine-scan engine-place engine-cts engine-global-route engine-route engine-final

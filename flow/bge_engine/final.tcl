@@ -3,7 +3,15 @@ source flow/bge_engine/views.tcl
 read_db $build/6_route.odb
 
 # fill and supplies
-filler_placement $final(fill_cells)
+# The placer fills each gap in the implant of its neighbours, so every flavour in the database
+# needs its own fillers.
+set fillers {}
+foreach vt [db_flavours] {
+  foreach cell $final(fill_cells) {
+    lappend fillers [regsub {_R$} $cell _[vt_tag $vt]]
+  }
+}
+filler_placement $fillers
 global_connect
 set violations [check_placement -verbose]
 if {$violations ne "" && $violations != 0} {
@@ -20,9 +28,21 @@ write_verilog $build/final.v
 read_libraries $cts(corners)
 read_macro_corners $cts(corners)
 set ::clock_tree_built 1
-read_constraints
 source [kit_path setRC.tcl]
 extract_parasitics -ext_model_file [kit_path rcx_patterns.rules]
+write_spef $build/final.spef
+
+# The timer sees no wire capacitance from extract_parasitics alone, so the parasitics go in through
+# the SPEF, once for each corner. The port budgets take their reference register from the arrivals
+# at the time the SDC is read, and the SPEF is read again after it for the port loads that it sets.
+set corners [dict keys $cts(corners)]
+foreach name $corners {
+  read_spef -corner $name $build/final.spef
+}
+read_constraints
+foreach name $corners {
+  read_spef -corner $name $build/final.spef
+}
 require_constrained
 report_summary final.txt
 report_cells final.txt
