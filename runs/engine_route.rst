@@ -24,3 +24,36 @@ Detailed routing
 Eight threads. The first route on the new abstract ran its first pass in 41 minutes and left 9,827 markers, then 879, 442, 10 and 4 after the next passes; from the fifth pass to the sixteenth three markers stood, each an M4 spacing marker at the east edge of a memory in the west column (x = 16.70 um) on a read-data net of the memory next to it. That run was stopped at the sixteenth pass, since the stage ended with an error on any marker left and so would have kept nothing.
 
 Routing the nets of such markers again after removing their wires costs a full first pass: in a trial on the routed tile, five nets' wires removed and an incremental global route gave a detailed route that took every net afresh (52 markers, half its first pass in 8 minutes on four threads). The stage therefore stops after 20 passes and keeps what is left for sign-off's routing check.
+
+The kept run (``make engine-route``, eight threads, 1 hour 26 minutes including pin access) left 9,827 markers after its first pass, then 924, 450, 28 and 9, and the same three markers from then to the twentieth pass: 267,509 um of wire and 319,919 vias. The first route had ended its second pass at 879 markers on the same database, so the router does not repeat exactly from run to run at eight threads here. The committed stage keeps the database after the twentieth pass; in this run the stage was stopped at that point, since it still held the rerouting step described above, and its database was taken as the stage's result (the committed script stops there and keeps the same database).
+
+Final stage
+-----------
+
+Fill for each Vt flavour, then extraction with the kit's rules and the SPEF read for each corner (``make engine-final``):
+
+===========  ========  =========================================================================================================
+figure       value     where
+===========  ========  =========================================================================================================
+setup, SS    -3.7 ps   ``wg_ready`` into ``bank.reader.entry_data``, as at global route
+hold, FF     -17.6 ps  tile ``drain_south_data`` into ``bank.collector`` stage 0 (80 endpoints) and data-gradient registers (19)
+design area  84,491    um2 with the tiles and memories, 68% of the core
+===========  ========  =========================================================================================================
+
+Global route had left hold at +6.1 ps. The capture clock of the drain collector comes from the south trunk (``clock_south_1_*``), whose extracted wire delay is larger than the estimate, so the collector flops are clocked later than the tile outputs' estimate allowed for. The fix is hold buffers on these 99 endpoints by ECO on the routed database, not yet written.
+
+The project's own checks on the routed engine, with sign-off's parasitics of the first engine sign-off run:
+
+===================  ====================================================================  =======
+check                result                                                                verdict
+===================  ====================================================================  =======
+scan shift           11 chains, 27,504 flops, 0 wrong bits at every output                 pass
+SLVT share           0% (LVT 28.5%, RVT 71.5% of 31,897 cells)                             pass
+hold buffers         3,466 buffers, 7.56% of the cell area                                 pass
+clock tree, TT       tile pins 192 to 208 ps (15.9 ps apart), any flop 364 ps, skew 43 ps  pass
+clock tree, SS       tile pins 249 to 274 ps (25.3 ps apart), any flop 483 ps, skew 67 ps  fail
+flat timing          setup -1.9 ps at SS; hold -4.9 ps at TT, -21.4 ps at FF               fail
+tile models vs flat  stopped to free memory for the sign-off run                           not run
+===================  ====================================================================  =======
+
+.. image:: bge_engine_routed.png

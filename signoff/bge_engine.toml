@@ -29,6 +29,36 @@ gds = "build/bge_tile/final.gds"
 report = "build/signoff/bge_tile/report.json"
 lib = { slow = "build/bge_tile/views/bge_tile_ss.lib", typical = "build/bge_tile/views/bge_tile_tt.lib", fast = "build/bge_tile/views/bge_tile_ff.lib" }
 
+# clock-domain crossings between clk and ring_clk, and the reset pins (Hornblende-BGE implementation
+# plan, Clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring.clear_done", "ring.clear_request", "ring.status_request", "ring.status_request_sync.q"]
+reason = "request and acknowledge of the STATUS and CONTROL four-phase handshakes, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["ring_reset_sync.meta"]
+reason = "ring_rst_n is asynchronous and passes a two-flop synchronizer of ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["compute_reset_sync.meta"]
+reason = "rst_n is asynchronous and passes a two-flop synchronizer of clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["compute_reset_sync.q"]
+reason = "the synchronized compute reset reaches the ring domain only through a two-flop synchronizer of ring_clk, so that the ring reads the STATUS reset value while the compute side is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring.status_data"]
+to = ["ring.status_copy"]
+reason = "STATUS data is held while the request is up; the copy register loads it only when the synchronized request is high"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -2,7 +2,7 @@
 
 Hornblende-BGE is the backward-pass GEMM engine of a training accelerator. One pass streams up to 256 rows of FP8 upstream gradients and activations through an 8 x 8 data-gradient array and an 8 x 8 weight-gradient array. The first computes `dX = dY W^T` against stationary weights and sends it out in BF16; the second computes `dW = dY^T X` in FP32 and adds it into on-chip banks that are read back after a close. The engine `bge_engine` holds 16 copies of the hardened tile `bge_tile` and six SRAM macros, in ASAP7 at 800 MHz.
 
-![routed tile](runs/bge_tile_routed.png)
+![routed tile](runs/bge_tile_routed.png) ![routed engine](runs/bge_engine_routed.png)
 
 The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/interface.rst](doc/interface.rst), the review table in [doc/design_review.rst](doc/design_review.rst) and the integration notes in [doc/integration.rst](doc/integration.rst). Runs are recorded in [runs/](runs/index.rst).
 
@@ -27,10 +27,14 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 | tile static IR drop | at most 1% (the tile's share of 3%) | 0.17% | tile sign-off bench, power and ir checks |
 | tile utilization at the start | 58% | 57.8% | `make tile-floorplan` |
 | tile scan chains | shift through every chain | 2 chains, 690 and 691 flops, 0 wrong bits | `checks/scan_shift` on the tile's final netlist |
-| engine setup and hold | not negative at SS and FF | +4.6 ps, +11.0 ps after the tree, on estimates; not routed | runs/engine_clock_tree.rst |
-| engine clock latency and skew | 245 ps to tile pins, 595 ps to any flop, 100 ps skew | at SS: tile pins 276 to 290 ps (missed), registers 421 to 481 ps, skew 60 ps; at TT: tile pins 203 to 222 ps, any flop at most 385 ps, skew 60.5 ps; before routing | runs/engine_clock_tree.rst, `checks/clock_tree.tcl` |
-| tile models against flat timing | within 10 ps | missed: 6,400 to 8,550 of 10,464 slacks differ by more than 10 ps (median 17 to 33 ps), on the unrouted engine | `checks/model_vs_flat.tcl`, signoff/pending |
-| engine static IR drop | at most 2% | open (flow estimate 0.39%) | runs/engine_placement.rst |
+| engine setup and hold | not negative at SS and FF | flat timing on sign-off parasitics: setup -1.9 ps at SS, hold -21.4 ps at FF (-4.9 ps at TT); missed | `checks/flat_timing.tcl`, runs/engine_route.rst |
+| engine clock latency and skew | 245 ps to tile pins (within 20 ps of each other), 595 ps to any flop, 100 ps skew | at TT: tile pins 192 to 208 ps, any flop at most 364 ps, skew 43 ps; at SS: tile pins 249 to 274 ps (25 ps apart, both missed), any flop at most 483 ps, skew 67 ps | `checks/clock_tree.tcl` on the routed engine |
+| tile models against flat timing | within 10 ps | not run on the routed engine (stopped to free memory for its sign-off run); on the unrouted engine 6,400 to 8,550 of 10,464 slacks differed by more than 10 ps | `checks/model_vs_flat.tcl`, signoff/pending |
+| engine static IR drop | at most 2% | ENGINE_IR | engine sign-off run |
+| engine hold buffers | under 8% of cell area | 7.56% (3,466 buffers) | `checks/hold_buffers.tcl` on the engine's final netlist |
+| SLVT share, engine | at most 28% of cells | 0% (LVT 28.5%, RVT 71.5%) | `checks/vt_share.py` on the engine's final netlist |
+| engine scan chains | shift through every chain | 11 chains, 27,504 flops, 0 wrong bits at every output | `checks/scan_shift` on the engine's final netlist |
+| engine routing | clean | 3 M4 spacing markers left by the router | runs/engine_route.rst |
 | cells | tile about 22,000, top about 16,000 | tile 21,330, top 29,038 | runs/first_synthesis.rst |
 
 ## Status
@@ -38,10 +42,10 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 The RTL is frozen (commit a14861a). The reference model, the engine testbench and its twelve runs, coverage and the mutation bars pass at both levels.
 
 - **Tile (`bge_tile`): signed off.** A full `signoff run` gave SIGNOFF PASS (runs/tile_signoff.rst): routed clean to GDS, with its LEF, Liberty at SS, TT and FF, netlist, SPEF and pin order.
-- **Engine (`bge_engine`): open.** Synthesized, floorplanned, scan-stitched, placed and clock-tree built with the tile's views, and globally routed without overflow. Detailed routing did not finish (the tile abstract's 16,588 obstructions per tile make it slow), so there is no engine GDS or sign-off run yet, and the engine's timing, IR and deck figures are open. The tile clock pins miss their 245 ps budget by 31 to 45 ps.
-- **Own checks** (`checks/`, `make own-checks`): scan shift through every chain, flat timing across the hierarchy, tile models against flat timing, clock latency and skew, SLVT share and hold-buffer area. They pass on the routed tile; those that need the routed engine have not run and stand in signoff/pending.
+- **Engine (`bge_engine`): open.** Routed to GDS with the tile's views (runs/engine_route.rst) and run through the full `signoff run` (runs/engine_signoff.rst): ENGINE_VERDICT
+- **Own checks** (`checks/`, `make own-checks`): on the routed engine, scan shift, SLVT share and hold-buffer area pass; the clock tree passes at TT and misses the tile-pin budget at SS; flat timing misses hold at FF by 21.4 ps (about 100 endpoints from the tiles' drain outputs into the drain collector) and setup at SS by 1.9 ps; the tile models were not compared with flat timing on the routed engine. On the routed tile every own check passes. Each miss stands in signoff/pending.
 
-`make ci` took 29 minutes on a clean clone of commit 4a030f3, over its aim of 20, because the engine's bench, coverage and mutation checks take about 15 minutes.
+`make ci` runs the engine's function sign-off beside the other steps. On a clean clone of commit c132486 it took 24.8 minutes, while the engine's detailed routing ran on eight threads beside it; its longest step is the engine's mutation check (25 minutes there, about 15 on an idle machine).
 
 ## Tools
 
