@@ -22,4 +22,5 @@ tile-signoff          bge_tile    sign-off      +30.2     0         +12.3      0
 engine-cts-designed   bge_engine  global route  +4.6      -         +11.0      0         -      -           Engine clock tree
 engine-global-route   bge_engine  global route  +0.7      0         +6.1       0         -      -           Engine routing
 engine-route          bge_engine  final         -3.7      -3.7      -17.6      0         3      4,676       Engine routing
+engine-signoff        bge_engine  sign-off      -1.9      -1.9      -17.6      0         0      4,676       Engine sign-off
 ====================  ==========  ============  ========  ========  =========  ========  =====  ==========  ===============================
