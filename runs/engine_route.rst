@@ -42,7 +42,7 @@ design area  84,491    um2 with the tiles and memories, 68% of the core
 
 Global route had left hold at +6.1 ps. The capture clock of the drain collector comes from the south trunk (``clock_south_1_*``), whose extracted wire delay is larger than the estimate, so the collector flops are clocked later than the tile outputs' estimate allowed for. The fix is hold buffers on these 99 endpoints by ECO on the routed database, not yet written.
 
-The project's own checks on the routed engine, with sign-off's parasitics of the first engine sign-off run:
+The project's own checks on the routed engine, with sign-off's parasitics (the tile models against flat timing after the second sign-off run, the others beside the first):
 
 ===================  ====================================================================  =======
 check                result                                                                verdict
@@ -53,7 +53,7 @@ hold buffers         3,466 buffers, 7.56% of the cell area                      
 clock tree, TT       tile pins 192 to 208 ps (15.9 ps apart), any flop 364 ps, skew 43 ps  pass
 clock tree, SS       tile pins 249 to 274 ps (25.3 ps apart), any flop 483 ps, skew 67 ps  fail
 flat timing          setup -1.9 ps at SS; hold -4.9 ps at TT, -21.4 ps at FF               fail
-tile models vs flat  stopped to free memory for the sign-off run                           not run
+tile models vs flat  6,503 to 8,572 of 10,464 slacks over 10 ps; models optimistic         fail
 ===================  ====================================================================  =======
 
 .. image:: bge_engine_routed.png

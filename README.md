@@ -29,7 +29,7 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 | tile scan chains | shift through every chain | 2 chains, 690 and 691 flops, 0 wrong bits | `checks/scan_shift` on the tile's final netlist |
 | engine setup and hold | not negative at SS and FF | missed: sign-off (tile views) setup -1.9 ps at SS, hold -17.6 ps at FF; flat timing setup -1.9 ps at SS, hold -21.4 ps at FF (-4.9 ps at TT) | runs/engine_signoff.rst, `checks/flat_timing.tcl` |
 | engine clock latency and skew | 245 ps to tile pins (within 20 ps of each other), 595 ps to any flop, 100 ps skew | at TT: tile pins 192 to 208 ps, any flop at most 364 ps, skew 43 ps; at SS: tile pins 249 to 274 ps (25 ps apart, both missed), any flop at most 483 ps, skew 67 ps | `checks/clock_tree.tcl` on the routed engine |
-| tile models against flat timing | within 10 ps | not run on the routed engine (stopped to free memory for its sign-off run); on the unrouted engine 6,400 to 8,550 of 10,464 slacks differed by more than 10 ps | `checks/model_vs_flat.tcl`, signoff/pending |
+| tile models against flat timing | within 10 ps | missed on the routed engine: 6,503 to 8,572 of 10,464 slacks differ by more than 10 ps; the models are optimistic (median 21 ps setup and 34 ps hold at SS) | `checks/model_vs_flat.tcl`, signoff/pending |
 | engine static IR drop | at most 2% | 1.36% | engine sign-off run, runs/engine_signoff.rst |
 | engine hold buffers | under 8% of cell area | 7.56% (3,466 buffers) | `checks/hold_buffers.tcl` on the engine's final netlist |
 | SLVT share, engine | at most 28% of cells | 0% (LVT 28.5%, RVT 71.5%) | `checks/vt_share.py` on the engine's final netlist |
@@ -43,7 +43,7 @@ The RTL is frozen (commit a14861a). The reference model, the engine testbench an
 
 - **Tile (`bge_tile`): signed off.** A full `signoff run` gave SIGNOFF PASS (runs/tile_signoff.rst): routed clean to GDS, with its LEF, Liberty at SS, TT and FF, netlist, SPEF and pin order.
 - **Engine (`bge_engine`): open.** Routed to GDS with the tile's views (runs/engine_route.rst) and run through the full `signoff run` (runs/engine_signoff.rst): SIGNOFF FAIL with 25 checks passed, among them LVS, DRC, IR drop (1.36%), power, clocks, gate-level simulation and the hierarchy check. It misses hold at FF by 17.6 ps on 99 paths from the tiles' drain outputs into the drain collector and setup at SS by 1.9 ps on one path from `wg_ready`; the router left 3 spacing markers beside the memories, and `scan_in[10]` has no input buffer. Each stands in signoff/pending; the hold buffers are for an ECO on the routed database.
-- **Own checks** (`checks/`, `make own-checks`): on the routed engine, scan shift, SLVT share and hold-buffer area pass; the clock tree passes at TT and misses the tile-pin budget at SS; flat timing misses hold at FF by 21.4 ps (about 100 endpoints from the tiles' drain outputs into the drain collector) and setup at SS by 1.9 ps; the tile models were not compared with flat timing on the routed engine. On the routed tile every own check passes. Each miss stands in signoff/pending.
+- **Own checks** (`checks/`, `make own-checks`): on the routed engine, scan shift, SLVT share and hold-buffer area pass; the clock tree passes at TT and misses the tile-pin budget at SS; flat timing misses hold at FF by 21.4 ps (about 100 endpoints from the tiles' drain outputs into the drain collector) and setup at SS by 1.9 ps; the tile's Liberty views are optimistic against flat timing (median 21 ps in setup and 34 ps in hold at SS). On the routed tile every own check passes. Each miss stands in signoff/pending.
 
 `make ci` runs the engine's function sign-off beside the other steps. On a clean clone of commit c132486 it took 24.8 minutes, while the engine's detailed routing ran on eight threads beside it; its longest step is the engine's mutation check (25 minutes there, about 15 on an idle machine).
 
