@@ -103,3 +103,8 @@ max = 30
 [[goal]]
 figure = "bench_rows_per_cycle"
 min = 0.99
+
+# engine outline at RTL freeze: 352.89 um square (124,531.35 um2), sixteen tiles at 58% with 8 um channels, the memory column and the strips
+[[goal]]
+figure = "die_area_um2"
+max = 124532

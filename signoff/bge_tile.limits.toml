@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.040]
+
+# outline at the specification's 58% starting utilization: 68.032 um square (4,628.35 um2), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 4629
