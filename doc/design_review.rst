@@ -38,13 +38,13 @@ First round
    * - R5
      - medium
      - A single-port buffer at 256 rows per 259 slots gives 0.988 rows per cycle
-     - First read within 3 cycles of the last write (one on an idle engine), weight injection      ` overlaps the fill, ``op_ready`` returns right after the last read
-     - `workload`` (``rows_per_cycle``)
+     - First read within 3 cycles of the last write (one on an idle engine), weight injection overlaps the fill, ``op_ready`` returns right after the last read
+     - ``workload`` (``rows_per_cycle``)
    * - R6
      - medium
      - A block update that starts after the whole drain writes its last word at about 337 and shows the first read-back word at about 341
-     - The update starts on the first complete word, in drain order, and overlaps the drain        `
-     - `latency`` (``pass_cycles``)
+     - The update starts on the first complete word, in drain order, and overlaps the drain
+     - ``latency`` (``pass_cycles``)
    * - R7
      - medium
      - A DG pass launched while ``dg_ready`` is 0 loses row 0 to a consumer that answers ``dg_valid`` one cycle late; waiting for ``dg_ready`` instead deadlocks
@@ -52,9 +52,9 @@ First round
      - ``dg_ready``
    * - R8
      - medium
-     - Tile-to-tile hold at FF: unshared clock branches of two neighbours with 5% derate add     T about 30 ps to the 20 ps pin skew, so a 20 ps window misses by 9 to 30 ps on 700 bits
-     - he tile's input hold window is 50 ps                                                        f
-     - lat hold timing at FF
+     - Tile-to-tile hold at FF: unshared clock branches of two neighbours with 5% derate add about 30 ps to the 20 ps pin skew, so a 20 ps window misses by 9 to 30 ps on 700 bits
+     - The tile's input hold window is 50 ps
+     - flat hold timing at FF
    * - R9
      - low
      - No product is subnormal and every sum is flushed, so the flush can't be reached from the ports
@@ -75,9 +75,9 @@ Second round
      - covered by
    * - S1
      - high
-     - Two DG passes back to back: a consumer that drops ``dg_ready`` right after the first      ` pass's last row loses the second pass, which was launched 25 cycles earlier
-     - `dg_more`` goes out with ``dg_last``; the consumer may drop ``dg_ready`` only after a last  ` row with ``dg_more`` = 0, and no DG pass launches in that row's cycle or the next
-     - `dg_ready``
+     - Two DG passes back to back: a consumer that drops ``dg_ready`` right after the first pass's last row loses the second pass, which was launched 25 cycles earlier
+     - ``dg_more`` goes out with ``dg_last``; the consumer may drop ``dg_ready`` only after a last row with ``dg_more`` = 0, and no DG pass launches in that row's cycle or the next
+     - ``dg_ready``
    * - S2
      - high
      - ``wg_ready`` held at 0: pass A closes bank 0, pass B closes bank 1, and pass C is added to B's closed result in bank 1
@@ -85,8 +85,8 @@ Second round
      - ``wg_backpressure``
    * - S3
      - medium
-     - The close flag names one block but swaps the whole bank, so an open block's partial sum   A is stranded in the old bank and later added to another job
-     - close ends the whole bank: every written block is read back in ascending order, and software must finish every open block of the bank before closing it
+     - The close flag names one block but swaps the whole bank, so an open block's partial sum is stranded in the old bank and later added to another job
+     - A close ends the whole bank: every written block is read back in ascending order, and software must finish every open block of the bank before closing it
      - ``bank_reuse``
    * - S4
      - high
@@ -105,6 +105,6 @@ Second round
      - flat timing, clock latency and skew script
    * - S7
      - medium
-     - The partial-sum input of a DG PE feeds adder stage 1 with no register between, and stage  T 1 needs about 0.95 ns with its input buffer, against 0.96 ns left by a 20% input budget   o and 40 ps of uncertainty
-     - he tile budget is 16% of the period for outputs (200 ps) and 84% for inputs; every tile     t utput comes straight from a register and needs about 120 ps
-     - ile timing at SS after placement
+     - The partial-sum input of a DG PE feeds adder stage 1 with no register between, and stage 1 needs about 0.95 ns with its input buffer, against 0.96 ns left by a 20% input budget and 40 ps of uncertainty
+     - The tile budget is 16% of the period for outputs (200 ps) and 84% for inputs; every tile output comes straight from a register and needs about 120 ps
+     - tile timing at SS after placement
