@@ -107,6 +107,7 @@ endif
 # engine and the project's own checks
 include flow/bge_engine/engine.mk
 include checks/checks.mk
+include flow/handoff.mk
 
 # the test command of every landing
 ci:
