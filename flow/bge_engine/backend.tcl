@@ -29,9 +29,8 @@ set cts(route_layers) M4-M7
 set cts(setup_margin) 20
 set cts(hold_margin) 15
 # Hold repair may use the kit's delay cells, which the placement list bars for their weak drive: they give
-# more delay per area than BUFx2. Most hold misses here are scan shift paths between neighbouring flops
-# (about 2,950 of 3,836 endpoints before repair at FF), which repair with BUFx2 alone took 7.7% of the
-# cell area for.
+# more delay per area than BUFx2. Most hold misses here are scan shift paths between neighbouring flops on
+# the same clock leaf, where clock to output at FF leaves a few ps short of the margin.
 set cts(hold_cells) {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing on M2 to M7, the m6 bands kept free by obstructions
@@ -39,10 +38,17 @@ set route(layers) M2-M7
 set route(adjustments) {M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route(congestion_iterations) 50
 set route(setup_margin) 10
-set route(hold_margin) 10
+# Extraction after detailed routing read hold at FF up to 24 ps worse than the global route's estimate, on
+# tile outputs into the drain collector, whose clock comes down the long south trunk.
+set route(hold_margin) 25
 set route(setup_limit) 20
 set route(repair_rounds) 3
 set route(iterations) 64
+set route(passes) 20
+
+# repair on the routed database, with extracted parasitics
+set eco(setup_margin) 5
+set eco(hold_margin) 5
 
 # fill
 set final(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -3,6 +3,7 @@
 ENGINE_BUILD := build/bge_engine
 ENGINE_THREADS := 4
 ENGINE_THREADS_route := 8
+ENGINE_THREADS_eco := 8
 engine_threads = $(or $(ENGINE_THREADS_$(1)),$(ENGINE_THREADS))
 engine_env = BLOCK=bge_engine THREADS=$(call engine_threads,$(1)) QT_QPA_PLATFORM=offscreen
 engine_openroad = openroad -exit -no_init -threads $(call engine_threads,$(1))
@@ -14,9 +15,11 @@ ENGINE_INPUTS_synth := flow/synth.tcl flow/bge_engine/synth.tcl
 ENGINE_INPUTS_floorplan := flow/bge_engine/floorplan.tcl flow/bge_engine/pins.tcl flow/bge_engine/pdn.tcl flow/bge_tile/setup.tcl
 ENGINE_INPUTS_scan := flow/scan.tcl
 ENGINE_INPUTS_place := flow/bge_engine/global_place.tcl flow/bge_engine/place.tcl constraints/bge_engine_func.sdc
-ENGINE_INPUTS_cts := flow/bge_engine/backend.tcl flow/bge_engine/clock.tcl flow/bge_engine/cts_repair.tcl constraints/bge_engine_func.sdc
+ENGINE_INPUTS_cts := flow/bge_engine/backend.tcl flow/bge_engine/clock.tcl flow/bge_engine/scan_reorder.tcl flow/bge_engine/cts_repair.tcl \
+	constraints/bge_engine_func.sdc
 ENGINE_INPUTS_global_route := flow/bge_engine/backend.tcl flow/bge_engine/global_route.tcl constraints/bge_engine_func.sdc
 ENGINE_INPUTS_route := flow/bge_engine/backend.tcl flow/bge_engine/route.tcl
+ENGINE_INPUTS_eco := flow/bge_engine/backend.tcl flow/bge_engine/eco.tcl constraints/bge_engine_func.sdc
 ENGINE_INPUTS_final := flow/bge_engine/backend.tcl flow/bge_engine/final.tcl flow/bge_engine/stream.py constraints/bge_engine_func.sdc \
 	$(wildcard $(ENGINE_TILE_GDS))
 
@@ -41,6 +44,7 @@ $(ENGINE_BUILD)/4_place.odb: $(ENGINE_BUILD)/3_scan.odb $(ENGINE_BUILD)/stamps/p
 
 $(ENGINE_BUILD)/5_cts.odb: $(ENGINE_BUILD)/4_place.odb $(ENGINE_BUILD)/stamps/cts
 	$(call engine_stage,cts,$(call engine_openroad,cts) flow/bge_engine/clock.tcl)
+	$(call engine_stage,scan_reorder,$(call engine_openroad,scan_reorder) flow/bge_engine/scan_reorder.tcl)
 	$(call engine_stage,cts_repair,$(call engine_openroad,cts_repair) flow/bge_engine/cts_repair.tcl)
 
 $(ENGINE_BUILD)/6_global_route.odb: $(ENGINE_BUILD)/5_cts.odb $(ENGINE_BUILD)/stamps/global_route
@@ -49,7 +53,11 @@ $(ENGINE_BUILD)/6_global_route.odb: $(ENGINE_BUILD)/5_cts.odb $(ENGINE_BUILD)/st
 $(ENGINE_BUILD)/6_route.odb: $(ENGINE_BUILD)/6_global_route.odb $(ENGINE_BUILD)/stamps/route
 	$(call engine_stage,route,$(call engine_openroad,route) flow/bge_engine/route.tcl)
 
-$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/6_route.odb $(ENGINE_BUILD)/stamps/final
+# Repair on the extracted routed database, and a detailed route of the nets it touched.
+$(ENGINE_BUILD)/6_eco.odb: $(ENGINE_BUILD)/6_route.odb $(ENGINE_BUILD)/stamps/eco
+	$(call engine_stage,eco,$(call engine_openroad,eco) flow/bge_engine/eco.tcl)
+
+$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/6_eco.odb $(ENGINE_BUILD)/stamps/final
 	$(call engine_stage,final,$(call engine_openroad,final) flow/bge_engine/final.tcl)
 	$(call engine_stage,stream,$${PYTHON_EXE:-python3} flow/bge_engine/stream.py $(ENGINE_BUILD)/final.def $(ENGINE_TILE_GDS) $@)
 
@@ -60,6 +68,7 @@ engine-place: $(ENGINE_BUILD)/4_place.odb
 engine-cts: $(ENGINE_BUILD)/5_cts.odb
 engine-global-route: $(ENGINE_BUILD)/6_global_route.odb
 engine-route: $(ENGINE_BUILD)/6_route.odb
+engine-eco: $(ENGINE_BUILD)/6_eco.odb
 engine-final: $(ENGINE_BUILD)/final.gds
 
-.PHONY: engine-synth engine-floorplan engine-scan engine-place engine-cts engine-global-route engine-route engine-final
+.PHONY: engine-synth engine-floorplan engine-scan engine-place engine-cts engine-global-route engine-route engine-eco engine-final

@@ -92,10 +92,14 @@ foreach kind {activation gradient} {
 if {[llength $column] != 4} {
   error "expected two activation and two gradient memories, found [llength $column]"
 }
+# The memories stand a halo apart. Abutted, a wire on the pin nearest the shared edge came within M4 spacing
+# of the neighbour's blockage, and the router left that marker however long it ran.
 set y [expr {($die - $margin) / $m4_pitch * $m4_pitch}]
+set gap [expr {($halo + $m4_pitch - 1) / $m4_pitch * $m4_pitch}]
 foreach inst $column {
   set y [expr {$y - [[$inst getMaster] getHeight]}]
   place_macro -macro_name [$inst getName] -location [list 0 [microns $y]] -orientation MY -exact
+  set y [expr {$y - $gap}]
 }
 
 # The banks stand upright in the south-west corner with their pins facing each other across a channel for the

@@ -26,8 +26,13 @@ set others [lrange [port_bits scan_in*] $chain end]
 spread_pins [concat clk rst_n scan_en $others] north M5 [expr {$middle - $gap}] [expr {$middle + $gap}]
 
 # read-back beside the banks, data gradients under the array, scan outputs at the east end
-# The handshakes sit at the west end of each group, nearest the sequencer and the read-back.
+# The read-back handshake sits in the channel between the banks, under the read-back logic: from east of the
+# banks, wg_ready crossed 27 um to reach it and missed setup at SS by 2 ps. The other handshakes sit at the
+# west end of their group, nearest the sequencer.
+lassign [bounds [lindex $banks 0]] - - west_bank_east
+set channel_middle [expr {($west_bank_east + [lindex [bounds [lindex $banks 1]] 0]) / 2}]
+spread_pins [port_bits {wg_ready wg_valid wg_last}] south M5 [expr {$channel_middle - $gap}] [expr {$channel_middle + $gap}]
 set readback_east [expr {$bank_east + $gap + $floorplan(readback_pins)}]
-spread_pins [concat [port_bits {wg_ready wg_valid wg_last}] [port_bits wg_data*]] south M5 [expr {$bank_east + $gap}] $readback_east
+spread_pins [port_bits wg_data*] south M5 [expr {$bank_east + $gap}] $readback_east
 spread_pins [concat [port_bits {dg_ready dg_valid dg_last dg_more}] [port_bits dg_data*]] south M5 $readback_east [expr {$array_east - $floorplan(scan_pins)}]
 spread_pins [port_bits scan_out*] south M5 [expr {$array_east - $floorplan(scan_pins)}] [expr {$array_east - $edge}]

@@ -73,10 +73,22 @@ foreach {chain flops} $chains {
   }
   set order [concat [lreplace $order $end-1 $end-1] [list [lindex $order $end-1]]]
 
-  # The scan input has no load in the rtl, so it may come without a net.
+  # The scan input has no load in the rtl, so it may come without a net, and buffer_ports has given it no
+  # input buffer: one is placed at the pin.
   set bterm [$block findBTerm $input]
   if {[$bterm getNet] eq "NULL"} {
     $bterm connect [odb::dbNet_create $block $input]
+  }
+  if {![llength [net_loads [$bterm getNet]]]} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan(buffer)] scan_input_$chain]
+    set core [$block getCoreArea]
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [input_of $buffer] connect [$bterm getNet]
+    [output_of $buffer] connect [odb::dbNet_create $block scan_input_${chain}_net]
   }
   set net [inner_net $bterm]
   foreach inst $order {
