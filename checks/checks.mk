@@ -19,6 +19,8 @@ own-checks:
 	$(call own_check,hold_buffers.engine,checks/hold_buffers.tcl --level bge_engine) \
 	$(call own_check,clock_tree.tile,checks/clock_tree.tcl --level bge_tile) \
 	$(call own_check,clock_tree.engine,checks/clock_tree.tcl --level bge_engine) \
+	$(call own_check,clock_tree.engine.SS,checks/clock_tree.tcl --level bge_engine --corner SS) \
+	$(call own_check,clock_tree.engine.FF,checks/clock_tree.tcl --level bge_engine --corner FF) \
 	$(call own_check,scan_shift.tile,checks/scan_shift --level bge_tile) \
 	$(call own_check,scan_shift.engine,checks/scan_shift --level bge_engine) \
 	$(call own_check,flat_timing,checks/flat_timing.tcl) \

@@ -92,8 +92,16 @@ guarded {
       fail "no top register is clocked by clk"
     }
 
+    # The tile pins may be as late as the engine's flop budget less the slowest tile's own pin-to-flop
+    # latency, measured here at the same corner.
+    set inner 0
+    foreach pin $tile_pins times [dict values $inside] {
+      if {[llength $times]} {
+        set inner [expr {max($inner, [tcl::mathfunc::max {*}$times] - $pin)}]
+      }
+    }
     header
-    judge "root to tile clock pin" $tile_pins 245 latency
+    judge "root to tile clock pin" $tile_pins [expr {595 - $inner}] latency
     judge "tile clock pins" $tile_pins 20 spread
     judge "root to top flop" $top 595 latency
     judge "root to any flop" [concat $top {*}[dict values $inside]] 595 latency

@@ -1,7 +1,7 @@
 Hornblende-BGE design review
 ============================
 
-The plan was reviewed against the specification by reading alone, in two rounds. Each finding below was worked through with a concrete case before the plan was changed. The table gives the failing case, its severity, the fix (or the reason for none) and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
+The plan was reviewed against the specification by reading alone, in two rounds, and the layout added a third set of findings from its reports. Each finding below was worked through with a concrete case before the plan was changed. The table gives the failing case, its severity, the fix (or the reason for none) and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
 First round
 -----------
@@ -108,3 +108,38 @@ Second round
      - The partial-sum input of a DG PE feeds adder stage 1 with no register between, and stage 1 needs about 0.95 ns with its input buffer, against 0.96 ns left by a 20% input budget and 40 ps of uncertainty
      - The tile budget is 16% of the period for outputs (200 ps) and 84% for inputs; every tile output comes straight from a register and needs about 120 ps
      - tile timing at SS after placement
+
+From the layout
+---------------
+
+These came from the reports of the routed engine, not from reading the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - high
+     - The tile's timing views read hold at SS a median 34 ps better than flat timing, because ``write_timing_model`` leaves the derates out of the constraints and takes one register's clock insertion for all, so the top can pass through the views and fail flat
+     - Each view constraint comes from the slack of the pin's own paths with derates, at the clock-pin slew that the engine tree delivers; the clock-to-output tables carry nominal delays
+     - tile models against flat timing
+   * - L2
+     - medium
+     - Root to tile pin at most 245 ps was derived from the tile's 350 ps budget, but the tree clocks the tile flops with the top registers, and the tiles need only about 211 ps at SS, so the pins arrive near 285 ps and miss a budget that protects nothing
+     - The tile-pin latency is derived from the tiles' pin-to-flop latency measured at the same corner (595 ps less 211 ps at SS); the 595 ps, 100 ps and 20 ps targets stay
+     - clock latency and skew script, flat hold between neighbouring tiles at FF
+   * - L3
+     - medium
+     - The top's scan chains were stitched by location before the tree, so 2,949 of the 3,836 worst hold endpoints were shift hops between leaves, and the hold buffers took 7.4% of the cell area against 8%
+     - The chains are stitched again after the tree, leaf by leaf
+     - hold buffer area script, scan shift simulation
+   * - L4
+     - low
+     - Abutted memories in the west column: the wire on the read-data pin nearest the shared edge stood within M4 spacing of the neighbour's blockage, and the router left the marker
+     - The memories stand a halo apart
+     - sign-off routing check

@@ -27,7 +27,9 @@ set cts(corners) {slow SS fast FF}
 set cts(layer) M5
 set cts(route_layers) M4-M7
 set cts(setup_margin) 20
-set cts(hold_margin) 15
+# Most hold misses after the tree are scan hops between flops on one leaf, whose estimate hardly changes
+# once routed; a 15 ps margin here gave each of them a delay cell, and global route repairs again anyway.
+set cts(hold_margin) 10
 # Hold repair may use the kit's delay cells, which the placement list bars for their weak drive: they give
 # more delay per area than BUFx2. Most hold misses here are scan shift paths between neighbouring flops on
 # the same clock leaf, where clock to output at FF leaves a few ps short of the margin.
@@ -38,9 +40,12 @@ set route(layers) M2-M7
 set route(adjustments) {M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route(congestion_iterations) 50
 set route(setup_margin) 10
-# Extraction after detailed routing read hold at FF up to 24 ps worse than the global route's estimate, on
-# tile outputs into the drain collector, whose clock comes down the long south trunk.
-set route(hold_margin) 25
+set route(hold_margin) 10
+# Extraction after detailed routing read hold at FF up to 24 ps worse than the global route's estimate on
+# the top registers behind the tiles' outputs, whose clock comes down the long south trunk. They alone are
+# repaired with this hold uncertainty in place of the constraints' 10 ps; a margin of 25 ps for every
+# endpoint took the hold buffers to 13% of the cell area.
+set route(tile_load_hold_uncertainty) 25
 set route(setup_limit) 20
 set route(repair_rounds) 3
 set route(iterations) 64

@@ -33,7 +33,7 @@ set file [open $build/reports/eco.txt w]
 puts $file [format "routed: worst setup slack %.1f ps, hold %.1f ps" $setup $hold]
 
 # Nothing to mend: the routed database goes on as it is.
-if {$setup >= 0 && $hold >= $eco(hold_margin)} {
+if {$setup >= 0 && $hold >= 0} {
   puts $file "no change"
   close $file
   puts [exec cat $build/reports/eco.txt]
