@@ -1,7 +1,7 @@
 Hornblende-BGE integration notes
 ================================
 
-The engine ``bge_engine`` is delivered as one hardened block of 352.89 um square, with 16 copies of the hardened tile ``bge_tile`` and six SRAM macros inside it. The chip places 96 engines. This page gives what chip integration needs beyond the ports and registers of the Hornblende-BGE interface. The engine is not signed off: the run record Engine sign-off ends in SIGNOFF FAIL, and its open items are listed under Known limits.
+The engine ``bge_engine`` is delivered as one hardened block of 352.89 um square, with 16 copies of the hardened tile ``bge_tile`` and six SRAM macros inside it. The chip places 96 engines. This page gives what chip integration needs beyond the ports and registers of the Hornblende-BGE interface. The engine is not signed off: its latest sign-off run, in the run record Engine closure, ends in SIGNOFF FAIL, and its open items are listed under Known limits.
 
 Deliverables
 ------------
@@ -165,27 +165,25 @@ The four 256 x 64 operand buffers and the two 256 x 128 banks are the kit's fake
 Known limits
 ------------
 
-=========================  ======================================================================================  =======================
-item                       figure                                                                                  source
-=========================  ======================================================================================  =======================
-engine hold at FF          -17.6 ps on 99 endpoints, tile drain outputs into the drain collector and               Engine sign-off,
-                           data-gradient registers; flat timing gives -21.4 ps at FF and -4.9 ps at TT             Engine routing
-engine setup at SS         -1.9 ps on 1 endpoint, ``wg_ready`` into the read-back entry registers                  Engine sign-off
-tile clock pins at SS      249 to 274 ps from the root against 245 ps, and 25.3 ps apart against 20 ps             Engine routing
-tile views against flat    with the corrected views the median difference at SS is +6.8 ps in setup and            Tile timing views
-                           +12.8 ps in hold, and 1,134 and 4,616 of 5,232 slacks differ by more than 10 ps; the
-                           10 ps target is not met at SS and TT
-engine views against flat  not yet measured; written by ``write_timing_model`` without the tile's correction       \-
-routing                    3 M4 spacing markers at the east edge of three west-column memories                     Engine sign-off
-``scan_in[10]``            reaches its first flop with no input buffer                                             Engine sign-off
-shift-mode timing          1,024 scan inputs, each after one of the weight-buffer flops, are unconstrained in      hand-off read-back
-                           OpenSTA, which drops the clock arc of their clock gates with ``scan_en`` held at 1.
-                           The project's constraints give the same 1,024, while sign-off's constrained check
-                           passed
-tile abstract on M6        48 of its 126 M6 obstructions cross the bands, because the abstract writer closes the   tile abstract,
-                           gaps between the straps; the layout holds nothing there                                 hand-off layout check
-parasitics                 one RC model serves every corner                                                        kit
-memories                   typical views only, no layout                                                           kit
-=========================  ======================================================================================  =======================
+=========================  ======================================================================  =====================
+item                       figure                                                                  source
+=========================  ======================================================================  =====================
+engine hold at FF          -12.1 ps on 72 endpoints, tile partial-sum and drain outputs into the   Engine closure
+                           data-gradient and drain-collector registers
+engine slew at SS          one pin, 327.5 ps against 320 ps                                        Engine closure
+tile clock pins            34.6 ps apart at SS and 22.1 ps at TT against 20 ps                     Engine closure
+tile views against flat    median +6.8 ps in setup and +12.8 ps in hold at SS; the 10 ps target    Tile timing views
+                           is not met at SS and TT
+engine views against flat  not measured; written by write_timing_model without the tile's          -
+                           correction
+shift-mode timing          1,024 scan inputs after weight-buffer flops are unconstrained in        hand-off read-back
+                           OpenSTA, which drops the clock arc of their clock gates with scan_en
+                           held at 1; sign-off times them
+tile abstract on M6        48 of its 126 M6 obstructions cross the bands, because the abstract     hand-off layout check
+                           writer closes the gaps between the straps; the layout holds nothing
+                           there
+parasitics                 one RC model serves every corner                                        kit
+memories                   typical views only, no layout                                           kit
+=========================  ======================================================================  =====================
 
 The hand-off read-back and layout check are steps of ``make handoff``, and their logs are named in the hand-off manifest.

@@ -23,4 +23,9 @@ engine-cts-designed   bge_engine  global route  +4.6      -         +11.0      0
 engine-global-route   bge_engine  global route  +0.7      0         +6.1       0         -      -           Engine routing
 engine-route          bge_engine  final         -3.7      -3.7      -17.6      0         3      4,676       Engine routing
 engine-signoff        bge_engine  sign-off      -1.9      -1.9      -17.6      0         0      4,676       Engine sign-off
+tile-views            bge_tile    views         -         -         -          -         -      -           Tile timing views
+tile-signoff-lock     bge_tile    sign-off      +30.2     0         +12.3      0         0      2,627       Tile sign-off
+engine-gr-margin-all  bge_engine  global route  +10.1     -         +25.0      0         -      -           Engine closure
+engine-gr-hold-only   bge_engine  global route  -8.1      -143.5    +10.1      0         -      -           Engine closure
+engine-gr-tile-loads  bge_engine  global route  +10.6     0         +10.1      0         -      4,539       Engine closure
 ====================  ==========  ============  ========  ========  =========  ========  =====  ==========  ===============================

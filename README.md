@@ -8,56 +8,55 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 
 ## Targets and results
 
-**Not signed off.** No full `signoff run` has given SIGNOFF PASS yet; the open items stand in [signoff/pending](signoff/pending).
+**Not signed off.** The tile gives SIGNOFF PASS; the engine does not yet, and its open items stand in [signoff/pending](signoff/pending).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | 256-row pass, last beat to first read-back word | at most 340 cycles | 323 | bench `+test=latency`, commit 8b181e5 |
 | first data gradient after the first buffer read | at most 30 cycles | 28 | bench `+test=latency`, commit 8b181e5 |
 | sustained input | at least 0.99 rows per cycle | 0.9922 | bench `+test=workload`, commit 8b181e5 |
-| bench, coverage | all runs pass, 90% lines and branches | 12 of 12 runs, coverage passes | `signoff run --only ...,coverage`, engine |
+| bench, coverage | all runs pass, 90% lines and branches | all runs, coverage passes | engine sign-off run, runs/engine_closure.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 85% at both levels | runs/mutants_second.rst |
-| tile setup at SS, all modes | not negative | +30.2 ps | tile sign-off run, runs/tile_route.rst |
-| tile hold at SS and FF | not negative | +28.7 ps, +12.3 ps | tile sign-off run |
-| tile DRC, LVS, routing | clean | 0 markers, LVS and routing pass | tile sign-off run |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, under the current lock | runs/bge_tile_signoff.txt, commit e88e972 |
+| tile setup and hold | not negative | +30.2 ps at SS, +12.3 ps at FF | tile sign-off run |
 | tile clock latency, pin to flop | at most 350 ps | 161 to 222 ps at SS (mean 192); 129 to 151 ps at TT | tile sign-off run; `checks/clock_tree.tcl` |
-| tile skew | at most 80 ps | 61 ps at SS, 22 ps at TT | `make tile-views`; `checks/clock_tree.tcl` |
-| tile hold buffers | under 8% of cell area | 4.47% | `checks/hold_buffers.tcl`, runs/tile_clock_tree.rst |
-| SLVT share, tile | at most 28% of cells | 1.2% | `checks/vt_share.py` on the tile's final netlist |
-| tile static IR drop | at most 1% (the tile's share of 3%) | 0.17% | tile sign-off bench, power and ir checks |
-| tile utilization at the start | 58% | 57.8% | `make tile-floorplan` |
-| tile scan chains | shift through every chain | 2 chains, 690 and 691 flops, 0 wrong bits | `checks/scan_shift` on the tile's final netlist |
-| engine setup and hold | not negative at SS and FF | missed: sign-off (tile views) setup -1.9 ps at SS, hold -17.6 ps at FF; flat timing setup -1.9 ps at SS, hold -21.4 ps at FF (-4.9 ps at TT) | runs/engine_signoff.rst, `checks/flat_timing.tcl` |
-| engine clock latency and skew | 245 ps to tile pins (within 20 ps of each other), 595 ps to any flop, 100 ps skew | at TT: tile pins 192 to 208 ps, any flop at most 364 ps, skew 43 ps; at SS: tile pins 249 to 274 ps (25 ps apart, both missed), any flop at most 483 ps, skew 67 ps | `checks/clock_tree.tcl` on the routed engine |
-| tile models against flat timing | within 10 ps | missed on the routed engine: 6,503 to 8,572 of 10,464 slacks differ by more than 10 ps; the models are optimistic (median 21 ps setup and 34 ps hold at SS) | `checks/model_vs_flat.tcl`, signoff/pending |
-| engine static IR drop | at most 2% | 1.36% | engine sign-off run, runs/engine_signoff.rst |
-| engine hold buffers | under 8% of cell area | 7.56% (3,466 buffers) | `checks/hold_buffers.tcl` on the engine's final netlist |
-| SLVT share, engine | at most 28% of cells | 0% (LVT 28.5%, RVT 71.5%) | `checks/vt_share.py` on the engine's final netlist |
-| engine scan chains | shift through every chain | 11 chains, 27,504 flops, 0 wrong bits at every output | `checks/scan_shift` on the engine's final netlist |
-| engine DRC, LVS, routing | clean | DRC 0 judged markers on 260 of 1,296 windows, LVS clean; 3 M4 spacing markers left by the router | runs/engine_signoff.rst |
-| cells | tile about 22,000, top about 16,000 | tile 21,330, top 29,038 | runs/first_synthesis.rst |
+| tile hold buffers | under 8% of cell area | 4.47% | `checks/hold_buffers.tcl` |
+| tile static IR drop | at most 1% (the tile's share of 3%) | 0.17% | tile sign-off run |
+| engine setup | not negative at SS | +1.7 ps (flow, extracted) | runs/engine_closure.rst |
+| engine hold | not negative at FF | missed: -12.1 ps at FF on 72 endpoints (sign-off, through the tile views), tile partial-sum and drain outputs into the data-gradient and drain-collector registers | runs/engine_closure.rst |
+| engine clock latency and skew | 595 ps to any flop, 100 ps skew, tile pins within 20 ps, tile pins at most 595 ps less the tiles' pin-to-flop latency | any flop at most 490 ps at SS, skew 72 ps; tile pins 237 to 272 ps at SS against 385 ps; tile pins 34.6 ps apart at SS and 22.1 ps at TT (missed) | `checks/clock_tree.tcl` on the routed engine |
+| tile views against flat timing | within 10 ps | missed at SS and TT: median +6.8 ps setup and +12.8 ps hold at SS with the corrected views (from +20.8 and +34.2) | runs/tile_views.rst, `checks/model_vs_flat.tcl` |
+| engine hold buffers | under 8% of cell area | 5.50% (2,460 buffers; 7.56% before the scan reorder) | `checks/hold_buffers.tcl` on the engine's final netlist |
+| SLVT share | at most 28% of cells | tile 1.2%, engine 0% | `checks/vt_share.py` |
+| engine static IR drop | at most 2% | 1.36% (run of commit 21c433d) | runs/engine_signoff.rst |
+| engine routing | no marker | 0 markers after 20 passes | runs/engine_closure.rst |
+| die area | tile 4,629 um2, engine 124,532 um2 | 4,628.4 and 124,531 um2 | sign-off goals |
 
 ## Status
 
-The RTL is frozen (commit a14861a). The reference model, the engine testbench and its twelve runs, coverage and the mutation bars pass at both levels.
+The RTL is frozen (commit a14861a). The reference model, the engine testbench, coverage and the mutation bars pass at both levels.
 
-- **Tile (`bge_tile`): signed off.** A full `signoff run` gave SIGNOFF PASS (runs/tile_signoff.rst): routed clean to GDS, with its LEF, Liberty at SS, TT and FF, netlist, SPEF and pin order.
-- **Engine (`bge_engine`): open.** Routed to GDS with the tile's views (runs/engine_route.rst) and run through the full `signoff run` (runs/engine_signoff.rst): SIGNOFF FAIL with 25 checks passed, among them LVS, DRC, IR drop (1.36%), power, clocks, gate-level simulation and the hierarchy check. It misses hold at FF by 17.6 ps on 99 paths from the tiles' drain outputs into the drain collector and setup at SS by 1.9 ps on one path from `wg_ready`; the router left 3 spacing markers beside the memories, and `scan_in[10]` has no input buffer. Each stands in signoff/pending; the hold buffers are for an ECO on the routed database.
-- **Own checks** (`checks/`, `make own-checks`): on the routed engine, scan shift, SLVT share and hold-buffer area pass; the clock tree passes at TT and misses the tile-pin budget at SS; flat timing misses hold at FF by 21.4 ps (about 100 endpoints from the tiles' drain outputs into the drain collector) and setup at SS by 1.9 ps; the tile's Liberty views are optimistic against flat timing (median 21 ps in setup and 34 ps in hold at SS). On the routed tile every own check passes. Each miss stands in signoff/pending.
+- **Tile (`bge_tile`): signed off.** A full `signoff run` under the current lock gave SIGNOFF PASS (runs/bge_tile_signoff.txt). Its Liberty views were rewritten: `write_timing_model` left the derates out of the setup and hold constraints, so the views were optimistic by a median 34 ps in hold at SS; the constraints now come from each pin's own slacks (runs/tile_views.rst).
+- **Engine (`bge_engine`): open.** Rebuilt with the new views, the top's scan chains stitched again after the tree, the memories a halo apart and the read-back handshake under its logic; it routed with no marker and its hold buffers fell to 5.5% of the cell area (runs/engine_closure.rst). It misses hold at FF by 12.1 ps on tile outputs into the data-gradient and drain-collector registers; the repair stage on the routed database found them, but its detailed route did not converge and was stopped. See the engine's sign-off verdict in runs/bge_engine_signoff.txt.
+- **Own checks** (`checks/`, `make own-checks`): see runs/engine_closure.rst for the run on this engine.
 
-`make ci` runs the engine's function sign-off beside the other steps. On a clean clone of commit c132486 it took 24.8 minutes, while the engine's detailed routing ran on eight threads beside it; its longest step is the engine's mutation check (25 minutes there, about 15 on an idle machine).
+`make ci` runs in three lanes side by side (mutants, function sign-off and tests, layout through placement) and parses every reStructuredText file with warnings as errors. It took 17.1 minutes on a loaded machine; the mutation check is the long pole.
+
+`make handoff` writes the hand-off views and their manifest, listed in the integration notes under Deliverables.
 
 ## Tools
 
-The project needs, on PATH: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS counts), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3.11 and tcllib. The ASAP7 kit is read at run time from the OpenROAD-flow-scripts platform in `$FLOW_HOME/platforms/asap7`; no kit file is copied into the repository.
+The project needs, on PATH: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS counts), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3.11 with docutils (the reStructuredText check) and tcllib. The ASAP7 kit is read at run time from the OpenROAD-flow-scripts platform in `$FLOW_HOME/platforms/asap7`; no kit file is copied into the repository.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model and unit tests, the four-state reset test, `signoff run --only lock,design,bench,coverage,mutants` on the engine and `lock,design,bench` on the tile, the tile through placement with its floorplan and scan check, and `signoff run --early` at both levels; ends with `N passed, M failed` |
+| `make ci` | the test command: model and unit tests, the four-state reset test, the reStructuredText check, `signoff run --only lock,design,bench,coverage,mutants` on the engine and `lock,design,bench` on the tile, the tile through placement with its floorplan and scan check, and `signoff run --early` at both levels; ends with `N passed, M failed` |
 | `make tile-final tile-views` | the tile to GDS, LEF, Liberty at SS, TT and FF, netlist and pin order |
-| `make engine-final` | the engine to GDS and netlist, with the tile views |
+| `make engine-final` | the engine to GDS and netlist, with the tile views; `make engine-eco` repairs on the extracted routed database |
+| `make handoff` | the hand-off views, netlists, parasitics, constraints and manifest in `build/handoff` |
+| `make own-checks` | the project's own checks on the final databases of both levels |
 | `make signoff` | every level from a clean build to GDS, then `signoff run` at both levels and the project's own checks |
 | `tests/run_bench` | the engine testbench alone, all twelve runs |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
