@@ -49,3 +49,20 @@ Detailed routing (``make engine-route``, eight threads, 20 passes at most) left 
 The repair stage then read the routed wires with the kit's extraction rules and found hold at FF at -12.1 ps on 106 endpoints, the tile partial-sum and drain outputs into the data-gradient (``dgrad.column[*].stage[0]``) and drain-collector registers, despite the 25 ps of hold uncertainty that global route had given them. It inserted 37 hold buffers (worst hold +5.2 ps after repair, on its estimate), and its detailed route of their nets did not converge: the markers rose to 495,729 half way through the first pass, against 9,610 at the end of the first pass of the full route. It was stopped, the routed database was copied by hand as the stage's result, and the final stage and sign-off ran on it unrepaired. The cause of the router's behaviour was not found; a clean rebuild runs the stage again and meets the same route.
 
 Final stage: setup +1.7 ps at SS, hold -12.1 ps at FF, 30,844 cells of 4,563 um2.
+
+Sign-off
+--------
+
+``signoff run signoff/bge_engine.toml --record`` on this database (52 minutes, most of it DRC): SIGNOFF FAIL, 27 checks passed, among them routing (no marker), LVS, DRC on 260 of 1,296 windows, IR drop 1.32% (9.2 mV), power 129.4 mW, clocks, crossings, gate-level simulation, mutants and the die-area goal. Open: slack, hold at FF -12.1 ps on 72 of 13,861 endpoints in both modes, with setup +1.7 ps at SS. Failed: electrical, one pin over the slew limit at SS (``_33809_/Y``, an INVx1 driving ``act_data[35]``, 327.5 ps against 320 ps), which the pending list did not hold when the run started. The port-buffer item of the earlier run passes.
+
+=====================  ========================  ========================
+figure                 sign-off, commit 21c433d  this run
+=====================  ========================  ========================
+setup at SS            -1.9 ps                   +1.7 ps
+hold at FF             -17.6 ps, 99 endpoints    -12.1 ps, 72 endpoints
+routing markers        3                         0
+port buffers           scan_in[10] unbuffered    pass
+slew                   pass                      1 pin, 7.5 ps over
+hold buffer area       7.56%                     5.50%
+IR drop                1.36%                     1.32%
+=====================  ========================  ========================

@@ -28,4 +28,7 @@ tile-signoff-lock     bge_tile    sign-off      +30.2     0         +12.3      0
 engine-gr-margin-all  bge_engine  global route  +10.1     -         +25.0      0         -      -           Engine closure
 engine-gr-hold-only   bge_engine  global route  -8.1      -143.5    +10.1      0         -      -           Engine closure
 engine-gr-tile-loads  bge_engine  global route  +10.6     0         +10.1      0         -      4,539       Engine closure
+engine-route-closure  bge_engine  final         +1.7      0         -12.1      0         0      4,563       Engine closure
+engine-eco-stopped    bge_engine  repair        -         -         -12.1      -         -      -           Engine closure
+engine-signoff-2      bge_engine  sign-off      +1.7      0         -12.1      0         0      4,563       Engine closure
 ====================  ==========  ============  ========  ========  =========  ========  =====  ==========  ===============================

@@ -28,7 +28,7 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 | tile views against flat timing | within 10 ps | missed at SS and TT: median +6.8 ps setup and +12.8 ps hold at SS with the corrected views (from +20.8 and +34.2) | runs/tile_views.rst, `checks/model_vs_flat.tcl` |
 | engine hold buffers | under 8% of cell area | 5.50% (2,460 buffers; 7.56% before the scan reorder) | `checks/hold_buffers.tcl` on the engine's final netlist |
 | SLVT share | at most 28% of cells | tile 1.2%, engine 0% | `checks/vt_share.py` |
-| engine static IR drop | at most 2% | 1.36% (run of commit 21c433d) | runs/engine_signoff.rst |
+| engine static IR drop | at most 2% | 1.32% | engine sign-off run, runs/engine_closure.rst |
 | engine routing | no marker | 0 markers after 20 passes | runs/engine_closure.rst |
 | die area | tile 4,629 um2, engine 124,532 um2 | 4,628.4 and 124,531 um2 | sign-off goals |
 
