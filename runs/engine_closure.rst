@@ -66,3 +66,22 @@ slew                   pass                      1 pin, 7.5 ps over
 hold buffer area       7.56%                     5.50%
 IR drop                1.36%                     1.32%
 =====================  ========================  ========================
+
+Own checks
+----------
+
+``make own-checks`` on this database, with sign-off's parasitics, run beside and after the sign-off run:
+
+==============  ==================================================================================  =======
+check           result                                                                              verdict
+==============  ==================================================================================  =======
+SLVT share      0% of the engine's cells, 1.2% of the tile's                                        pass
+hold buffers    2,460 buffers, 5.50% of the cell area                                               pass
+scan shift      11 chains, 27,504 flops, 0 wrong bits                                               pass
+clock tree, TT  tile pins 182 to 204 ps, 22.1 ps apart; any flop 387 ps; skew 73 ps                 fail
+clock tree, SS  tile pins 237 to 272 ps (limit 385 ps), 34.6 ps apart; any flop 490 ps; skew 72 ps  fail
+clock tree, FF  tile pins 149 to 167 ps, 17.7 ps apart                                              pass
+flat timing     setup +1.7 ps at SS; hold -17.7 ps at FF and -1.4 ps at TT in both modes            fail
+==============  ==================================================================================  =======
+
+The tile pins' spread was 14 ps in the tree stage's estimate after placement and grew in routing. The tile-pin latency now counts against 595 ps less the tiles' measured pin-to-flop latency (about 210 ps at SS), and meets it.
