@@ -85,3 +85,15 @@ flat timing     setup +1.7 ps at SS; hold -17.7 ps at FF and -1.4 ps at TT in bo
 ==============  ==================================================================================  =======
 
 The tile pins' spread was 14 ps in the tree stage's estimate after placement and grew in routing. The tile-pin latency now counts against 595 ps less the tiles' measured pin-to-flop latency (about 210 ps at SS), and meets it.
+
+The tile views against flat timing on this engine (``checks/model_vs_flat.tcl``, func, 10,464 tile-pin slacks of each corner):
+
+======  ==================  ==================  =============  =============
+corner  over 10 ps, before  over 10 ps, now     median setup   median hold
+======  ==================  ==================  =============  =============
+SS      8,572               6,539               +8.6 ps        +11.4 ps
+TT      6,823               1,242               +4.0 ps        +8.7 ps
+FF      6,503               593                 +1.6 ps        +7.2 ps
+======  ==================  ==================  =============  =============
+
+In the flat tables of the same run, the hold slack at every tile input fed by a neighbouring tile or by the top is at least 84.5 ps at FF and 194.2 ps at SS, with the tile pins 17.7 ps and 34.6 ps apart.

@@ -22,10 +22,10 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 | tile clock latency, pin to flop | at most 350 ps | 161 to 222 ps at SS (mean 192); 129 to 151 ps at TT | tile sign-off run; `checks/clock_tree.tcl` |
 | tile hold buffers | under 8% of cell area | 4.47% | `checks/hold_buffers.tcl` |
 | tile static IR drop | at most 1% (the tile's share of 3%) | 0.17% | tile sign-off run |
-| engine setup | not negative at SS | +1.7 ps (flow, extracted) | runs/engine_closure.rst |
-| engine hold | not negative at FF | missed: -12.1 ps at FF on 72 endpoints (sign-off, through the tile views), tile partial-sum and drain outputs into the data-gradient and drain-collector registers | runs/engine_closure.rst |
+| engine setup | not negative at SS | +1.7 ps (sign-off and flat timing) | runs/engine_closure.rst |
+| engine hold | not negative at SS, TT and FF | missed: -12.1 ps at FF on 72 endpoints in sign-off (through the tile views); flat timing -17.7 ps at FF and -1.4 ps at TT; tile partial-sum and drain outputs into the data-gradient and drain-collector registers | runs/engine_closure.rst |
 | engine clock latency and skew | 595 ps to any flop, 100 ps skew, tile pins within 20 ps, tile pins at most 595 ps less the tiles' pin-to-flop latency | any flop at most 490 ps at SS, skew 72 ps; tile pins 237 to 272 ps at SS against 385 ps; tile pins 34.6 ps apart at SS and 22.1 ps at TT (missed) | `checks/clock_tree.tcl` on the routed engine |
-| tile views against flat timing | within 10 ps | missed at SS and TT: median +6.8 ps setup and +12.8 ps hold at SS with the corrected views (from +20.8 and +34.2) | runs/tile_views.rst, `checks/model_vs_flat.tcl` |
+| tile views against flat timing | within 10 ps | missed: 6,539 (SS), 1,242 (TT) and 593 (FF) of 10,464 slacks over 10 ps, median hold +11.4 ps at SS (from 8,572, 6,823, 6,503 and +34.2 ps with the earlier views) | runs/tile_views.rst, runs/engine_closure.rst |
 | engine hold buffers | under 8% of cell area | 5.50% (2,460 buffers; 7.56% before the scan reorder) | `checks/hold_buffers.tcl` on the engine's final netlist |
 | SLVT share | at most 28% of cells | tile 1.2%, engine 0% | `checks/vt_share.py` |
 | engine static IR drop | at most 2% | 1.32% | engine sign-off run, runs/engine_closure.rst |
@@ -38,7 +38,7 @@ The RTL is frozen (commit a14861a). The reference model, the engine testbench, c
 
 - **Tile (`bge_tile`): signed off.** A full `signoff run` under the current lock gave SIGNOFF PASS (runs/bge_tile_signoff.txt). Its Liberty views were rewritten: `write_timing_model` left the derates out of the setup and hold constraints, so the views were optimistic by a median 34 ps in hold at SS; the constraints now come from each pin's own slacks (runs/tile_views.rst).
 - **Engine (`bge_engine`): open.** Rebuilt with the new views, the top's scan chains stitched again after the tree, the memories a halo apart and the read-back handshake under its logic; it routed with no marker and its hold buffers fell to 5.5% of the cell area (runs/engine_closure.rst). It misses hold at FF by 12.1 ps on tile outputs into the data-gradient and drain-collector registers; the repair stage on the routed database found them, but its detailed route did not converge and was stopped. See the engine's sign-off verdict in runs/bge_engine_signoff.txt.
-- **Own checks** (`checks/`, `make own-checks`): see runs/engine_closure.rst for the run on this engine.
+- **Own checks** (`checks/`, `make own-checks`): on the rebuilt engine, scan shift, SLVT share and hold-buffer area pass; flat timing misses hold at FF and TT, the tile pins' spread misses 20 ps at SS and TT, and the tile views miss the 10 ps target at every corner. On the tile every own check passes. Each miss stands in signoff/pending.
 
 `make ci` runs in three lanes side by side (mutants, function sign-off and tests, layout through placement) and parses every reStructuredText file with warnings as errors. It took 17.1 minutes on a loaded machine; the mutation check is the long pole.
 
