@@ -115,12 +115,15 @@ ci:
 
 .PHONY: ci
 
-# every level from a clean build to GDS, then sign-off and the own checks
+# every level from a clean build to GDS, then sign-off and the own checks; the tile's sign-off runs
+# on six cores beside the engine's build, which takes four (eight in detailed routing)
 signoff:
 	$(MAKE) tile-final tile-views
-	signoff run signoff/bge_tile.toml --record
-	$(MAKE) engine-final
+	$(MAKE) -j2 signoff-tile engine-final
 	signoff run signoff/bge_engine.toml --record
 	$(MAKE) own-checks
 
-.PHONY: signoff
+signoff-tile:
+	signoff run signoff/bge_tile.toml --record -j 6
+
+.PHONY: signoff signoff-tile
