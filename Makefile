@@ -36,7 +36,7 @@ INPUTS_place := flow/global_place.tcl flow/place.tcl constraints/$(BLOCK)_func.s
 INPUTS_cts := flow/cts.tcl flow/$(BLOCK)/clock.tcl flow/cts_repair.tcl constraints/$(BLOCK)_func.sdc
 INPUTS_route := flow/global_route.tcl flow/route.tcl constraints/$(BLOCK)_func.sdc
 INPUTS_final := flow/final.tcl flow/stream.py flow/check_floorplan.tcl constraints/$(BLOCK)_func.sdc
-INPUTS_views := flow/abstract.tcl flow/views.tcl constraints/$(BLOCK)_func.sdc
+INPUTS_views := flow/abstract.tcl flow/band_check.py flow/views.tcl constraints/$(BLOCK)_func.sdc
 
 stage = @mkdir -p $(BUILD)/logs $(BUILD)/reports; echo "$(BLOCK): $(1)"; \
 	$(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 40 $(BUILD)/logs/$(1).log; exit 1; }
@@ -81,6 +81,7 @@ $(BUILD)/final.odb: $(BUILD)/stamps/final
 
 $(BUILD)/views/$(BLOCK)_ff.lib: $(BUILD)/stamps/views
 	$(call stage,abstract,$(OPENROAD) flow/abstract.tcl)
+	$(call stage,bands,$${PYTHON_EXE:-python3} flow/band_check.py $(BUILD)/final.gds $(BUILD)/views/$(BLOCK).bands $(BLOCK))
 	$(call stage,views_ss,VIEW_CORNER=SS $(OPENROAD) flow/views.tcl)
 	$(call stage,views_tt,VIEW_CORNER=TT $(OPENROAD) flow/views.tcl)
 	$(call stage,views_ff,VIEW_CORNER=FF $(OPENROAD) flow/views.tcl)

@@ -42,6 +42,13 @@ proc judge {label values limit kind} {
   }
 }
 
+proc show {label values} {
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  puts [format "%-34s %6d %8.1f %8.1f %8.1f %8.1f %8s  %s" $label [llength $values] $low \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $high [expr {$high - $low}] - "not judged"]
+}
+
 proc header {} {
   puts [format "%-34s %6s %8s %8s %8s %8s %8s" "ps" pins min mean max figure limit]
 }
@@ -102,7 +109,13 @@ guarded {
     }
     header
     judge "root to tile clock pin" $tile_pins [expr {595 - $inner}] latency
-    judge "tile clock pins" $tile_pins 20 spread
+    # The pins' spread comes from the tiles' input hold window, which binds at FF (specification,
+    # Budgets); at SS and TT it is printed, and flat timing judges hold at the tile inputs.
+    if {$corner eq "FF"} {
+      judge "tile clock pins" $tile_pins 20 spread
+    } else {
+      show "tile clock pins (judged at FF)" $tile_pins
+    }
     judge "root to top flop" $top 595 latency
     judge "root to any flop" [concat $top {*}[dict values $inside]] 595 latency
     judge "skew across the engine" [concat $top {*}[dict values $inside]] 100 skew

@@ -143,3 +143,8 @@ These came from the reports of the routed engine, not from reading the plan.
      - Abutted memories in the west column: the wire on the read-data pin nearest the shared edge stood within M4 spacing of the neighbour's blockage, and the router left the marker
      - The memories stand a halo apart
      - sign-off routing check
+   * - L5
+     - medium
+     - The 20 ps spread of the tile clock pins was judged at every corner, but it comes from the tiles' 50 ps input hold window, which is an FF figure: after routing the pins spread 34.6 ps at SS and 22.1 ps at TT (17.7 ps at FF), while flat hold at every tile input stood at least 81 ps at FF, 105 ps at TT and 144 ps at SS (own checks on the engine routed from commit cfdadd7)
+     - The spread is judged at FF; at SS and TT it is printed, and flat timing judges hold across the tile boundaries at every corner; the 595 ps, 100 ps and 20 ps targets stay
+     - clock latency and skew script at FF, flat hold at tile inputs at SS, TT and FF

@@ -191,7 +191,7 @@ first data gradient   R to R + 20 + ``PE_COLUMNS``: 3 to PE (0, 0), ``PE_COLUMNS
 256-row pass          A to A + 323: 1 to the first read, 3 to slot T0, 256 rows, 60 to the last bank write, 3 to the first read-back word. Limit 340
 sustained input       256 rows every 258 slots with reused weights (two merge slots), 0.992 rows per cycle; each buffer is refilled in 257 cycles between its last read and its next first read, which leaves 3 cycles; limit 0.99
 tile clock latency    pin to flop at most 350 ps, skew within the tile 80 ps
-engine clock latency  root to any flop at most 595 ps, skew across the engine 100 ps, tile clock pins within 20 ps; root to tile pin at most 595 ps less the tiles' pin-to-flop latency measured in the engine at the same corner (211 ps at SS, so 384 ps), since the tree clocks the tile flops with the top registers and the tile pins follow from that
+engine clock latency  root to any flop at most 595 ps, skew across the engine 100 ps, tile clock pins within 20 ps at FF, where the tiles' input hold window binds (at SS and TT the window is longer than the pins' spread by the tiles' slower output paths, and flat hold at every tile input is the measure); root to tile pin at most 595 ps less the tiles' pin-to-flop latency measured in the engine at the same corner (211 ps at SS, so 384 ps), since the tree clocks the tile flops with the top registers and the tile pins follow from that
 tile ports            outputs leave by 16% of the period (output delay 1050 ps); inputs may use 84% (input delay 200 ps), because the partial-sum input feeds adder stage 1 directly; input hold window 50 ps for 20 ps of tile pin skew and 5% derate on the unshared branches of two neighbors at FF
 engine ports          operand 500 ps, data-gradient output 560 ps, read-back 625 ps, ring 4 ns on ``ring_clk``, scan 40% of the 10 ns shift period
 static IR drop        3% of the supply, shared as 1% inside the tile and 2% at the engine, with 2 mW per 256x64 and 3.5 mW per 256x128 macro

@@ -3,13 +3,26 @@ read_db $build/final.odb
 set block [ord::get_db_block]
 file mkdir $build/views
 
-# The M6 band blockages only keep the tile's router out. The engine routes through the bands,
-# so they must not reach the abstract as obstructions.
+# The M6 band blockages only keep the tile's router out. The chip's buses run through the bands,
+# so they must not reach the abstract as obstructions. Their rows are kept for the clipping below.
+set bands {}
 foreach obstruction [$block getObstructions] {
-  if {[[[$obstruction getBBox] getTechLayer] getName] eq $floorplan(band_layer)} {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq $floorplan(band_layer)} {
+    lappend bands [list [$box yMin] [$box yMax]]
     odb::dbObstruction_destroy $obstruction
   }
 }
+if {![llength $bands]} {
+  error "no $floorplan(band_layer) band in the tile"
+}
+set bands [lsort -integer -index 0 $bands]
+set file [open $build/views/$block_name.bands w]
+puts $file "# $floorplan(band_layer) band rows of $block_name, bottom and top in um, written by flow/abstract.tcl"
+foreach band $bands {
+  puts $file [format "%.3f %.3f" [microns [lindex $band 0]] [microns [lindex $band 1]]]
+}
+close $file
 write_abstract_lef $build/views/$block_name.lef
 
 # Below the band layer the tile is full of cells and wires, and the engine routes nothing across it
@@ -59,6 +72,70 @@ proc cover_obstructions {file keep_layers} {
   close $handle
 }
 cover_obstructions $build/views/$block_name.lef [list $floorplan(band_layer)]
+
+# write_abstract_lef merges nearby shapes into obstructions that reach across the band rows, although
+# the tile's router kept out of them (flow/band_check.py shows the tile's layout clear there). Each
+# band-layer obstruction is cut back to the rows between the bands, and no band-layer shape of the
+# abstract, obstruction or pin, may then touch a band.
+proc clip_to_bands {file layer bands} {
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set out {}
+  set section ""
+  set current ""
+  set clipped 0
+  set touching {}
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    set key [lindex $words 0]
+    if {$key in {OBS PIN}} {
+      set section $key
+    } elseif {$key eq "END" && $section eq "OBS"} {
+      set section ""
+    } elseif {$key eq "LAYER"} {
+      set current [lindex $words 1]
+    } elseif {$key eq "RECT" && $current eq $layer && $section ne ""} {
+      lassign [lrange $words 1 4] x1 y1 x2 y2
+      set pieces [list [list $y1 $y2]]
+      foreach band $bands {
+        lassign [lmap value $band { microns $value }] low high
+        set next {}
+        foreach piece $pieces {
+          lassign $piece a b
+          if {$b <= $low || $a >= $high} {
+            lappend next $piece
+            continue
+          }
+          if {$section eq "PIN"} {
+            lappend touching "$line"
+          }
+          if {$a < $low} { lappend next [list $a $low] }
+          if {$b > $high} { lappend next [list $high $b] }
+        }
+        set pieces $next
+      }
+      if {$section eq "OBS"} {
+        if {[llength $pieces] != 1 || $pieces ne [list [list $y1 $y2]]} {
+          incr clipped
+        }
+        foreach piece $pieces {
+          lappend out [format "     RECT  %s %s %s %s ;" $x1 [lindex $piece 0] $x2 [lindex $piece 1]]
+        }
+        continue
+      }
+    }
+    lappend out $line
+  }
+  if {[llength $touching]} {
+    error "$file: $layer pins in a band: [lrange $touching 0 4]"
+  }
+  set handle [open $file w]
+  puts -nonewline $handle [join $out \n]
+  close $handle
+  return $clipped
+}
+puts "band-layer obstructions cut back: [clip_to_bands $build/views/$block_name.lef $floorplan(band_layer) $bands]"
 
 # pin order along each edge, west to east and south to north, supply straps last
 set rows {}

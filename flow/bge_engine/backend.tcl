@@ -51,9 +51,5 @@ set route(repair_rounds) 3
 set route(iterations) 64
 set route(passes) 20
 
-# repair on the routed database, with extracted parasitics
-set eco(setup_margin) 5
-set eco(hold_margin) 5
-
 # fill
 set final(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

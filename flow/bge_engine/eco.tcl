@@ -8,6 +8,13 @@ set_routing_layers -signal $route(layers) -clock $cts(route_layers)
 set_dont_use $place(dont_use)
 set block [ord::get_db_block]
 
+# Repair on the routed database, with extracted parasitics, whose hold slacks matched sign-off's within
+# 0.1 ps. Setup is repaired only where it is missed, since each resized cell costs its nets a new route.
+# Flat timing read hold at FF 5.6 ps worse than the tile views did (-17.7 against -12.1 ps), so hold is
+# repaired to 10 ps on top of the constraints' uncertainty.
+set eco(setup_margin) 0
+set eco(hold_margin) 10
+
 # timing on the routed wires, extracted as in the final stage and read at each corner
 proc read_routed {spef} {
   global cts
@@ -27,13 +34,18 @@ read_constraints
 foreach name [dict keys $cts(corners)] {
   read_spef -corner $name $build/eco_before.spef
 }
+proc slews {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
 set setup [worst max]
 set hold [worst min]
+set misses [slews]
 set file [open $build/reports/eco.txt w]
-puts $file [format "routed: worst setup slack %.1f ps, hold %.1f ps" $setup $hold]
+puts $file [format "routed: worst setup slack %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
+  $setup $hold $misses]
 
 # Nothing to mend: the routed database goes on as it is.
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= $eco(setup_margin) && $hold >= $eco(hold_margin) && $misses == 0} {
   puts $file "no change"
   close $file
   puts [exec cat $build/reports/eco.txt]
@@ -41,37 +53,49 @@ if {$setup >= 0 && $hold >= 0} {
   return
 }
 
-# Repair holds every cell of the routed design in place except those it adds or resizes.
+# In a session of its own, the incremental global route routes every net afresh and gives each a guide.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
 }
 global_route -start_incremental
-if {$setup < 0} {
+if {$misses > 0} {
+  repair_design
+}
+if {$setup < $eco(setup_margin)} {
   repair_timing -setup -setup_margin $eco(setup_margin)
 }
 unset_dont_use $cts(hold_cells)
 repair_timing -hold -hold_margin $eco(hold_margin)
 set_dont_use $cts(hold_cells)
-detailed_placement
+
+# Legalisation moves only the cells that repair added or resized: the others are locked around it.
+set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus PLACED
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # Every net at a new, resized or moved cell is routed again.
 set touched {}
 set added 0
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
-  if {![dict exists $before $name]} {
+  if {[dict exists $before $name]} {
+    incr changed
+  } else {
     incr added
   }
   foreach iterm [$inst getITerms] {
@@ -89,7 +113,19 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 global_connect
-puts $file [format "%d cells added, %d nets routed again" $added [dict size $touched]]
+puts $file [format "%d cells added, %d resized or moved, %d nets routed again" $added $changed [dict size $touched]]
+
+# The detailed router takes every net that has a guide afresh, and leaves the wires of a net without one
+# as they are. With guides on every net and the old wires still in place, the first pass of this stage
+# met 495,729 markers half way through; only the touched nets keep their guides.
+set kept 0
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && [llength [$net getGuides]] > 0} {
+    $net clearGuides
+    incr kept
+  }
+}
+puts $file "$kept nets keep their routed wires"
 
 detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $route(passes) -verbose 1
@@ -100,7 +136,8 @@ puts $file "detailed routing violations left: $left"
 
 # timing after the change, extracted again
 read_routed $build/eco_after.spef
-puts $file [format "after: worst setup slack %.1f ps, hold %.1f ps" [worst max] [worst min]]
+puts $file [format "after: worst setup slack %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
+  [worst max] [worst min] [slews]]
 close $file
 puts [exec cat $build/reports/eco.txt]
 save_stage 6_eco
