@@ -116,15 +116,18 @@ ci:
 
 .PHONY: ci
 
-# every level from a clean build to GDS, then sign-off and the own checks; the tile's sign-off runs
-# on six cores beside the engine's build, which takes four (eight in detailed routing)
+# every level from a clean build to GDS, then sign-off and the own checks; the tile's sign-off runs beside
+# the engine's build, and the own checks beside the engine's sign-off
 signoff:
 	$(MAKE) tile-final tile-views
-	$(MAKE) -j2 signoff-tile engine-final
-	signoff run signoff/bge_engine.toml --record
-	$(MAKE) own-checks
+	status=0; $(MAKE) -k -j2 signoff-tile engine-final || status=1; \
+	$(MAKE) -k -j2 signoff-engine own-checks-beside || status=1; \
+	exit $$status
 
 signoff-tile:
 	signoff run signoff/bge_tile.toml --record -j 6
 
-.PHONY: signoff signoff-tile
+signoff-engine:
+	signoff run signoff/bge_engine.toml --record -j 8
+
+.PHONY: signoff signoff-tile signoff-engine
