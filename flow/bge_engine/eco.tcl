@@ -1,48 +1,41 @@
 source flow/library.tcl
 source flow/bge_engine/views.tcl
-open_stage 6_route $cts(corners)
-read_macro_corners $cts(corners)
+set corners {slow SS typical TT fast FF}
+open_stage 6_route $corners
+read_macro_corners $corners
 set ::clock_tree_built 1
 source [kit_path setRC.tcl]
 set_routing_layers -signal $route(layers) -clock $cts(route_layers)
 set_dont_use $place(dont_use)
 set block [ord::get_db_block]
 
-# Repair on the routed database, with extracted parasitics, whose hold slacks matched sign-off's within
-# 0.1 ps. Setup is repaired only where it is missed, since each resized cell costs its nets a new route.
-# Flat timing read hold at FF 5.6 ps worse than the tile views did (-17.7 against -12.1 ps), so hold is
-# repaired to 10 ps on top of the constraints' uncertainty.
+# Repair on the routed database with the parasitics extracted from it, whose hold slacks matched
+# sign-off's within 0.1 ps. Setup is repaired only where it is missed, since each resized cell costs
+# its nets a new route. Flat timing read hold at FF 5.6 ps worse than the tile views did (-17.7 against
+# -12.1 ps), so hold is repaired to 10 ps on top of the constraints' uncertainty.
 set eco(setup_margin) 0
 set eco(hold_margin) 10
 
-# timing on the routed wires, extracted as in the final stage and read at each corner
-proc read_routed {spef} {
-  global cts
-  extract_parasitics -ext_model_file [kit_path rcx_patterns.rules]
-  write_spef $spef
-  foreach name [dict keys $cts(corners)] {
-    read_spef -corner $name $spef
-  }
-}
-
-proc worst {side} {
-  sta::time_sta_ui [sta::worst_slack_cmd $side]
-}
-
-read_routed $build/eco_before.spef
 read_constraints
-foreach name [dict keys $cts(corners)] {
+foreach name [dict keys $corners] {
   read_spef -corner $name $build/eco_before.spef
 }
-proc slews {} {
-  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+
+proc report_slacks {file label} {
+  set line "$label:"
+  foreach corner {slow typical fast} {
+    append line [format " %s setup %.1f hold %.1f," $corner [sta::worst_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min]]
+  }
+  puts $file [format "%s %d slew and %d capacitance misses" $line [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
 }
-set setup [worst max]
-set hold [worst min]
-set misses [slews]
+
 set file [open $build/reports/eco.txt w]
-puts $file [format "routed: worst setup slack %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
-  $setup $hold $misses]
+report_slacks $file routed
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
 # Nothing to mend: the routed database goes on as it is.
 if {$setup >= $eco(setup_margin) && $hold >= $eco(hold_margin) && $misses == 0} {
@@ -53,7 +46,7 @@ if {$setup >= $eco(setup_margin) && $hold >= $eco(hold_margin) && $misses == 0} 
   return
 }
 
-# In a session of its own, the incremental global route routes every net afresh and gives each a guide.
+# repair, with the incremental global route giving the changed nets their guides
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -84,7 +77,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Every net at a new, resized or moved cell is routed again.
+# every net at a new, resized or moved cell, routed again
 set touched {}
 set added 0
 set changed 0
@@ -115,9 +108,8 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 global_connect
 puts $file [format "%d cells added, %d resized or moved, %d nets routed again" $added $changed [dict size $touched]]
 
-# The detailed router takes every net that has a guide afresh, and leaves the wires of a net without one
-# as they are. With guides on every net and the old wires still in place, the first pass of this stage
-# met 495,729 markers half way through; only the touched nets keep their guides.
+# The detailed router takes every net that has a guide afresh, over the wires already there. Only the
+# touched nets keep their guides, so that the others keep their routes.
 set kept 0
 foreach net [$block getNets] {
   if {![dict exists $touched [$net getName]] && [llength [$net getGuides]] > 0} {
@@ -125,7 +117,7 @@ foreach net [$block getNets] {
     incr kept
   }
 }
-puts $file "$kept nets keep their routed wires"
+puts $file "$kept nets keep their routes"
 
 detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $route(passes) -verbose 1
@@ -133,11 +125,6 @@ set handle [open $build/reports/eco_drc.rpt]
 set left [regexp -all -line {^violation type} [read $handle]]
 close $handle
 puts $file "detailed routing violations left: $left"
-
-# timing after the change, extracted again
-read_routed $build/eco_after.spef
-puts $file [format "after: worst setup slack %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
-  [worst max] [worst min] [slews]]
 close $file
 puts [exec cat $build/reports/eco.txt]
 save_stage 6_eco

@@ -19,7 +19,7 @@ ENGINE_INPUTS_cts := flow/bge_engine/backend.tcl flow/bge_engine/clock.tcl flow/
 	constraints/bge_engine_func.sdc
 ENGINE_INPUTS_global_route := flow/bge_engine/backend.tcl flow/bge_engine/global_route.tcl constraints/bge_engine_func.sdc
 ENGINE_INPUTS_route := flow/bge_engine/backend.tcl flow/bge_engine/route.tcl
-ENGINE_INPUTS_eco := flow/bge_engine/backend.tcl flow/bge_engine/eco.tcl constraints/bge_engine_func.sdc
+ENGINE_INPUTS_eco := flow/bge_engine/backend.tcl flow/bge_engine/eco_extract.tcl flow/bge_engine/eco.tcl constraints/bge_engine_func.sdc
 ENGINE_INPUTS_final := flow/bge_engine/backend.tcl flow/bge_engine/final.tcl flow/bge_engine/stream.py constraints/bge_engine_func.sdc \
 	$(wildcard $(ENGINE_TILE_GDS))
 
@@ -55,6 +55,7 @@ $(ENGINE_BUILD)/6_route.odb: $(ENGINE_BUILD)/6_global_route.odb $(ENGINE_BUILD)/
 
 # Repair on the extracted routed database, and a detailed route of the nets it touched.
 $(ENGINE_BUILD)/6_eco.odb: $(ENGINE_BUILD)/6_route.odb $(ENGINE_BUILD)/stamps/eco
+	$(call engine_stage,eco_extract,$(call engine_openroad,eco) flow/bge_engine/eco_extract.tcl)
 	$(call engine_stage,eco,$(call engine_openroad,eco) flow/bge_engine/eco.tcl)
 
 $(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/6_eco.odb $(ENGINE_BUILD)/stamps/final
