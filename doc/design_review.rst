@@ -148,3 +148,9 @@ These came from the reports of the routed engine, not from reading the plan.
      - The 20 ps spread of the tile clock pins was judged at every corner, but it comes from the tiles' 50 ps input hold window, which is an FF figure: after routing the pins spread 34.6 ps at SS and 22.1 ps at TT (17.7 ps at FF), while flat hold at every tile input stood at least 81 ps at FF, 105 ps at TT and 144 ps at SS (own checks on the engine routed from commit cfdadd7)
      - The spread is judged at FF; at SS and TT it is printed, and flat timing judges hold across the tile boundaries at every corner; the 595 ps, 100 ps and 20 ps targets stay
      - clock latency and skew script at FF, flat hold at tile inputs at SS, TT and FF
+   * - L6
+     - high
+     - Once routed, the tile clock branches ran faster than the tree's estimate (tile row 3 clocked at 131 ps at FF against 159 ps at global route) and the south trunk 7 ps slower, so hold from the tile outputs into the data-gradient and drain-collector registers fell by about 37 ps from global route to extraction and missed by 12.1 ps at FF, although those registers were repaired at global route with 15 ps of extra hold uncertainty
+     - A repair stage on the routed database inserts hold buffers to 10 ps with the extracted parasitics and routes only the nets it touched; the extraction runs in a session of its own, since the detailed router that follows an extraction in the same session takes the old wires of whole regions as markers
+     - sign-off slack at FF, flat timing
+

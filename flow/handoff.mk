@@ -66,6 +66,17 @@ $(HANDOFF_ENGINE)/bge_engine_%.lib: $(HANDOFF_ENGINE_DB) $(HANDOFF_ENGINE)/bge_e
 	$(call handoff_step,model_$*,BLOCK=bge_engine HANDOFF=$(HANDOFF) VIEW_CORNER=$$(echo $* | tr a-z A-Z) \
 		$(handoff_openroad) flow/handoff/model.tcl,$@)
 
+# Each model timed as a black box against the routed engine, with its table in reports/model_CORNER.txt;
+# a port more than 10 ps off fails. The report stays when the check fails.
+$(HANDOFF_LOGS)/model_check_%.done: $(HANDOFF_ENGINE)/bge_engine_%.lib flow/handoff/model_check.tcl
+	$(call handoff_step,model_check_$*,BLOCK=bge_engine HANDOFF=$(HANDOFF) VIEW_CORNER=$$(echo $* | tr a-z A-Z) \
+		$(handoff_sta) flow/handoff/model_check.tcl,$(HANDOFF)/reports/model_$*.txt)
+	@touch $@
+
+handoff-model-check: $(addprefix $(HANDOFF_LOGS)/model_check_,ss.done tt.done ff.done)
+
+.PHONY: handoff-model-check
+
 # constraints of each mode, written from the timer and read back into sta on the hand-off netlist
 $(HANDOFF_ENGINE)/bge_engine_%.sdc: constraints/bge_engine_%.sdc $(HANDOFF_ENGINE_DB) $(HANDOFF_ENGINE)/bge_engine_ss.spef \
 		$(HANDOFF_ENGINE)/bge_engine_ff.spef $(HANDOFF_ENGINE)/bge_engine.v $(HANDOFF_TILE_VIEWS)/bge_tile_ss.lib \
