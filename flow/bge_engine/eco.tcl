@@ -5,16 +5,14 @@ open_stage 6_route $corners
 read_macro_corners $corners
 set ::clock_tree_built 1
 source [kit_path setRC.tcl]
-set_routing_layers -signal $route(layers) -clock $cts(route_layers)
-set_dont_use $place(dont_use)
 set block [ord::get_db_block]
 
-# Repair on the routed database with the parasitics extracted from it, whose hold slacks matched
-# sign-off's within 0.1 ps. Setup is repaired only where it is missed, since each resized cell costs
-# its nets a new route. Flat timing read hold at FF 5.6 ps worse than the tile views did (-17.7 against
-# -12.1 ps), so hold is repaired to 10 ps on top of the constraints' uncertainty.
-set eco(setup_margin) 0
-set eco(hold_margin) 10
+# The repair swaps threshold voltages only, which keeps every wire. Hold buffers would need a detailed
+# route, and on this database each such route swept the whole engine twice (about 80 minutes) and then
+# stopped on a pin without an access point (DRT-1231) on a net that it had not been asked to route.
+# Flat timing reads hold at FF 5.6 ps worse than the tile views.
+set eco(hold_target) 8
+set eco(paths) 2000
 
 read_constraints
 foreach name [dict keys $corners] {
@@ -27,104 +25,128 @@ proc report_slacks {file label} {
     append line [format " %s setup %.1f hold %.1f," $corner [sta::worst_slack -corner $corner -max] \
       [sta::worst_slack -corner $corner -min]]
   }
-  puts $file [format "%s %d slew and %d capacitance misses" $line [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count]]
+  puts $file [format "%s %d slew misses" $line [sta::max_slew_violation_count]]
+}
+
+proc twin {inst vt} {
+  set name [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] _ASAP7_75t_[vt_tag $vt]]
+  [ord::get_db] findMaster $name
+}
+
+proc swap {insts vt} {
+  foreach inst $insts {
+    set master [twin $inst $vt]
+    if {$master eq "NULL"} {
+      error "no [vt_tag $vt] twin of [[$inst getMaster] getName] for [$inst getName]"
+    }
+    $inst swapMaster $master
+  }
+}
+
+# hold paths under the target, and what they lack of it
+proc short_paths {} {
+  global eco
+  find_timing_paths -path_delay min -group_path_count $eco(paths) -endpoint_path_count 1 -slack_max $eco(hold_target)
+}
+
+proc shortfall {} {
+  global eco
+  set sum 0
+  foreach path [short_paths] {
+    set sum [expr {$sum + $eco(hold_target) - [get_property $path slack]}]
+  }
+  return $sum
+}
+
+# A change stands if it lessens the hold shortfall and leaves setup met.
+proc try {insts label} {
+  global file setup_floor
+  set before [shortfall]
+  swap $insts RVT
+  set setup [sta::worst_slack -max]
+  set after [shortfall]
+  if {$after < $before - 0.05 && $setup >= $setup_floor} {
+    puts $file [format "%s: %d to RVT, shortfall %.1f to %.1f ps, worst setup %.1f ps, hold %.1f ps" $label \
+      [llength $insts] $before $after $setup [sta::worst_slack -min]]
+    flush $file
+    return 1
+  }
+  swap $insts LVT
+  return 0
 }
 
 set file [open $build/reports/eco.txt w]
 report_slacks $file routed
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set setup_floor [expr {min(0, [sta::worst_slack -max])}]
 
-# Nothing to mend: the routed database goes on as it is.
-if {$setup >= $eco(setup_margin) && $hold >= $eco(hold_margin) && $misses == 0} {
-  puts $file "no change"
-  close $file
-  puts [exec cat $build/reports/eco.txt]
-  save_stage 6_eco
-  return
-}
-
-# repair, with the incremental global route giving the changed nets their guides
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-global_route -start_incremental
-if {$misses > 0} {
-  repair_design
-}
-if {$setup < $eco(setup_margin)} {
-  repair_timing -setup -setup_margin $eco(setup_margin)
-}
-unset_dont_use $cts(hold_cells)
-repair_timing -hold -hold_margin $eco(hold_margin)
-set_dont_use $cts(hold_cells)
-
-# Legalisation moves only the cells that repair added or resized: the others are locked around it.
-set locked {}
+# The tile clock branches run faster once routed than the tree's estimate, so tile outputs reach the top's
+# registers early. Their buffers are slowed stage by stage, east and west and every row together, so
+# that the tiles stay balanced.
+set stages {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[regexp {^clock_tile_} $name] && [twin $inst RVT] ne "NULL" && [string match *_L [[$inst getMaster] getName]]} {
+    dict lappend stages [regsub {_row_[0-9]+$} [regsub {_(east|west)} $name ""] _row] $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+if {![dict size $stages]} {
+  error "no LVT buffer on the tile clock branches"
+}
+dict for {stage insts} $stages {
+  try $insts "tile clock stage $stage"
 }
 
-# every net at a new, resized or moved cell, routed again
-set touched {}
-set added 0
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  if {[dict exists $before $name]} {
-    incr changed
-  } else {
-    incr added
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+# Then each short path in turn: its launching register and data cells from LVT to RVT. The paths are read
+# before any change, since a change frees the timer's paths.
+for {set round 1} {$round <= 3} {incr round} {
+  set candidates {}
+  foreach path [short_paths] {
+    set insts {}
+    foreach point [lrange [get_property $path points] 0 end-1] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+      if {$inst ne "NULL" && [string match *_ASAP7_75t_L [[$inst getMaster] getName]] && $inst ni $insts} {
+        lappend insts $inst
+      }
+    }
+    if {[llength $insts]} {
+      lappend candidates [get_full_name [get_property $path endpoint]] $insts
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set changed 0
+  foreach {endpoint insts} $candidates {
+    set left {}
+    foreach inst $insts {
+      if {[string match *_L [[$inst getMaster] getName]]} {
+        lappend left $inst
+      }
+    }
+    if {[llength $left]} {
+      incr changed [try $left "path to $endpoint"]
+    }
   }
+  if {!$changed} break
 }
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
-global_connect
-puts $file [format "%d cells added, %d resized or moved, %d nets routed again" $added $changed [dict size $touched]]
 
-# The detailed router takes every net that has a guide afresh, over the wires already there. Only the
-# touched nets keep their guides, so that the others keep their routes.
-set kept 0
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && [llength [$net getGuides]] > 0} {
-    $net clearGuides
-    incr kept
+# Drivers over the slew limit go from RVT to LVT, which keeps their footprint and wires.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set pins [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text]
+set count [sta::max_slew_violation_count]
+if {$count && ![llength $pins]} {
+  error "$count slew misses, none read from the report"
+}
+foreach {- pin} $pins {
+  set inst [$block findInst [regsub {/[^/]+$} $pin ""]]
+  if {$inst eq "NULL" || ![string match *_ASAP7_75t_R [[$inst getMaster] getName]]} {
+    puts $file "slew at $pin: no RVT driver to swap"
+    continue
   }
+  swap [list $inst] LVT
+  puts $file "slew at $pin: [[$inst getMaster] getName]"
 }
-puts $file "$kept nets keep their routes"
 
-detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter $route(passes) -verbose 1
-set handle [open $build/reports/eco_drc.rpt]
-set left [regexp -all -line {^violation type} [read $handle]]
-close $handle
-puts $file "detailed routing violations left: $left"
+report_slacks $file after
 close $file
 puts [exec cat $build/reports/eco.txt]
 save_stage 6_eco
