@@ -75,9 +75,19 @@ The shift budgets are 40% of the 10 ns period, and the reset pins keep their fun
 Timing models
 ~~~~~~~~~~~~~
 
-The engine's Liberty views are written by ``write_timing_model`` from the routed engine, one corner in each session, with the tile's view of that corner, the memories' views and the extracted parasitics. They are timed in functional mode with the scan paths kept, as the flow times them, so ``scan_in`` carries arcs at the functional period and ``scan_en`` carries hold arcs only. The inputs have no driving cell in these views, and every arc counts from the ``clk`` or ``ring_clk`` pin, the insertion delay included.
+The engine's Liberty views start from ``write_timing_model`` on the routed engine, one corner in each session, with the tile's view of that corner, the memories' views and the extracted parasitics, and ``flow/handoff/model.tcl`` then replaces what that command gets wrong, as for the tile's views. Each input's setup and hold constraint comes from the port's own slack against the clock that captures it, with the derates on and no uncertainty. Each clock-to-output table is moved to the value that the chip's 5% derates turn into equal errors early and late, at the port's 10 fF load. The clock-tree arcs carry the nominal insertion of each clock, the tiles' own insertion included. The inputs have no driving cell in these views, and every arc counts from the ``clk`` or ``ring_clk`` pin. They are timed in functional mode, so ``scan_en`` has no setup arc, and ``rst_n`` and ``ring_rst_n`` have no hold arc.
 
-Unlike the tile's views, which the flow corrects after ``write_timing_model`` as the run record Tile timing views describes, the engine's views are taken as the command writes them.
+``make handoff-model-check`` times each view as a black box under the engine's own constraints, with their budgets moved to the clock pins, and compares every port's slack with the detailed timing of the routed engine. It fails when a port differs by more than 10 ps. On the engine of the run record Engine closure the inputs agreed to 0.0 ps at every corner, which shows only that the constraints were written and moved correctly, since they come from the same paths. The outputs did not meet 10 ps:
+
+======  ===============  ==============  ==============  ===============
+corner  ports compared   outputs median  worst output    over 10 ps
+======  ===============  ==============  ==============  ===============
+SS      516              12.7 ps         21.7 ps         265
+TT      516              9.4 ps          15.5 ps         15
+FF      516              7.3 ps          12.2 ps         1
+======  ===============  ==============  ==============  ===============
+
+Every output beyond the limit is optimistic in both setup and hold by the same amount: its earliest and latest arrivals lie further apart than the chip's derates can spread one table value (``wg_valid`` at TT: 15.5 ps). A chip that times the engine through these views should add that much uncertainty at the outputs, or read the detailed netlist and parasitics.
 
 The kit's extraction rules hold a single RC model, so the three parasitic files hold the same values under each corner's name, as in the final stage and in sign-off.
 
