@@ -90,10 +90,11 @@ proc kit_libraries {corner} {
         if {$group eq "SEQ"} {
           regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
         }
-        set channel [open $copy.part w]
+        # Checks run side by side, so each writes its own part file and the last rename wins.
+        set channel [open $copy.[pid].part w]
         puts -nonewline $channel $text
         close $channel
-        file rename -force $copy.part $copy
+        file rename -force $copy.[pid].part $copy
       }
       lappend files $copy
     }
