@@ -1,7 +1,7 @@
 Hornblende-BGE integration notes
 ================================
 
-The engine ``bge_engine`` is delivered as one hardened block of 352.89 um square, with 16 copies of the hardened tile ``bge_tile`` and six SRAM macros inside it. The chip places 96 engines. This page gives what chip integration needs beyond the ports and registers of the Hornblende-BGE interface. The engine is not signed off: its latest sign-off run, in the run record Engine closure, ends in SIGNOFF FAIL, and its open items are listed under Known limits.
+The engine ``bge_engine`` is delivered as one hardened block of 352.89 um square, with 16 copies of the hardened tile ``bge_tile`` and six SRAM macros inside it. The chip places 96 engines. This page gives what chip integration needs beyond the ports and registers of the Hornblende-BGE interface. The engine is not signed off: its sign-off in the run record Release 1.0 ends in SIGNOFF OPEN, and its open items are listed under Known limits.
 
 Deliverables
 ------------
@@ -13,7 +13,7 @@ view                   file in ``build/handoff``                 corner or mode 
 =====================  ========================================  ==============  ======================================
 RTL                    ``rtl/*.sv``                                              the sources of both netlists
 tile layout            ``tile/bge_tile.gds``                                     as merged into the engine
-tile abstract          ``tile/bge_tile.lef``                                     M1 to M5 covered whole
+tile abstract          ``tile/bge_tile.lef``                                     M1 to M5 covered, M6 bands free
 tile timing            ``tile/bge_tile_{ss,tt,ff}.lib``          SS, TT, FF      functional mode
 tile netlist           ``tile/bge_tile.v``                                       logic only
 tile layout netlist    ``tile/bge_tile_lvs.v``                                   supply pins, fill, taps and decaps
@@ -132,7 +132,7 @@ The run records give one figure for each level, that of the worse rail, so the s
 Tile abutment and pin order
 ---------------------------
 
-All 16 tiles are one layout in R0 at a pitch of 76.032 um (44 band periods), with straight 8 um channels between them. Each output pin of a tile sits exactly opposite its input on the facing edge. Gradient pins are on M4 on the west and east edges, and activation, partial-sum, drain and scan pins on M5 on the north and south edges. The clock, reset, tile row and ``scan_en`` inputs sit in the middle of the north edge and face no output. The tile's supply pins are M6 straps between the bands, joined from M7. The tile's abstract covers M1 to M5 whole, so nothing of the engine is routed across a tile below M6.
+All 16 tiles are one layout in R0 at a pitch of 76.032 um (44 band periods), with straight 8 um channels between them. Each output pin of a tile sits exactly opposite its input on the facing edge. Gradient pins are on M4 on the west and east edges, and activation, partial-sum, drain and scan pins on M5 on the north and south edges. The clock, reset, tile row and ``scan_en`` inputs sit in the middle of the north edge and face no output. The tile's supply pins are M6 straps between the bands, joined from M7. The tile's abstract covers M1 to M5 whole, so nothing of the engine is routed across a tile below M6. On M6 it gives the tile's own shapes as obstructions, cut back to the rows between the bands, and leaves the band rows free; the flow's band check shows the tile's layout clear there.
 
 The pin order file is written from the tile's database. It is a table with one header line and one row for each pin shape, in columns separated by spaces:
 
@@ -178,20 +178,20 @@ Known limits
 =========================  ======================================================================  =====================
 item                       figure                                                                  source
 =========================  ======================================================================  =====================
-engine hold at FF          -12.1 ps on 72 endpoints, tile partial-sum and drain outputs into the   Engine closure
-                           data-gradient and drain-collector registers
-engine slew at SS          one pin, 327.5 ps against 320 ps                                        Engine closure
-tile clock pins            34.6 ps apart at SS and 22.1 ps at TT against 20 ps                     Engine closure
-tile views against flat    median +6.8 ps in setup and +12.8 ps in hold at SS; the 10 ps target    Tile timing views
-                           is not met at SS and TT
-engine views against flat  not measured; written by write_timing_model without the tile's          -
-                           correction
+engine hold at FF          -10.7 ps on 30 of 13,861 endpoints, the read-back entry registers and   Release 1.0
+                           tile outputs into the data-gradient registers
+tile clock pins            21.7 ps apart at FF against 20 ps                                       Release 1.0
+tile views against flat    over 10 ps on 7,193 (SS), 1,909 (TT) and 642 (FF) of 10,464 slacks;     Release 1.0
+                           the clock-to-output tables are about 10 ps late at FF, since the
+                           light output load is set after the parasitics are read
+engine views against       outputs up to 21.7 ps optimistic at SS (15.5 at TT, 12.2 at FF),        Timing models
+detailed timing            inputs within 0.1 ps
+hand-off SDC on a black    the budgets name internal register pins, so a timer that reads the      hand-off model check
+box                        engine as a black box must move them by the insertion (about 330 ps
+                           at TT)
 shift-mode timing          1,024 scan inputs after weight-buffer flops are unconstrained in        hand-off read-back
                            OpenSTA, which drops the clock arc of their clock gates with scan_en
                            held at 1; sign-off times them
-tile abstract on M6        48 of its 126 M6 obstructions cross the bands, because the abstract     hand-off layout check
-                           writer closes the gaps between the straps; the layout holds nothing
-                           there
 parasitics                 one RC model serves every corner                                        kit
 memories                   typical views only, no layout                                           kit
 =========================  ======================================================================  =====================

@@ -31,4 +31,7 @@ engine-gr-tile-loads  bge_engine  global route  +10.6     0         +10.1      0
 engine-route-closure  bge_engine  final         +1.7      0         -12.1      0         0      4,563       Engine closure
 engine-eco-stopped    bge_engine  repair        -         -         -12.1      -         -      -           Engine closure
 engine-signoff-2      bge_engine  sign-off      +1.7      0         -12.1      0         0      4,563       Engine closure
+engine-eco-vt         bge_engine  repair        +1.7      0         -7.5       -         0      4,563       Engine repair on the routed database
+release-tile          bge_tile    sign-off      +30.2     0         +12.3      0         0      2,627       Release 1.0
+release-engine        bge_engine  sign-off      +5.7      0         -10.7      0         0      4,562       Release 1.0
 ====================  ==========  ============  ========  ========  =========  ========  =====  ==========  ===============================

@@ -8,41 +8,63 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 
 ## Targets and results
 
-**Not signed off.** The tile gives SIGNOFF PASS; the engine does not yet, and its open items stand in [signoff/pending](signoff/pending).
+**Release 1.0, not signed off.** The tile gives SIGNOFF PASS, also under the release bars. The engine misses hold at FF by about 11 ps on a few read-back entry registers and tile outputs, and the tile pins' spread at FF by 1.7 ps; its open items stand in [signoff/pending](signoff/pending). Figures below come from the release run (see Release 1.0) unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | 256-row pass, last beat to first read-back word | at most 340 cycles | 323 | bench `+test=latency`, commit 8b181e5 |
 | first data gradient after the first buffer read | at most 30 cycles | 28 | bench `+test=latency`, commit 8b181e5 |
-| sustained input | at least 0.99 rows per cycle | 0.9922 | bench `+test=workload`, commit 8b181e5 |
-| bench, coverage | all runs pass, 90% lines and branches | all runs, coverage passes | engine sign-off run, runs/engine_closure.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 85% at both levels | runs/mutants_second.rst |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, under the current lock | runs/bge_tile_signoff.txt, commit e88e972 |
-| tile setup and hold | not negative | +30.2 ps at SS, +12.3 ps at FF | tile sign-off run |
-| tile clock latency, pin to flop | at most 350 ps | 161 to 222 ps at SS (mean 192); 129 to 151 ps at TT | tile sign-off run; `checks/clock_tree.tcl` |
-| tile hold buffers | under 8% of cell area | 4.47% | `checks/hold_buffers.tcl` |
-| tile static IR drop | at most 1% (the tile's share of 3%) | 0.17% | tile sign-off run |
-| engine setup | not negative at SS | +1.7 ps (sign-off and flat timing) | runs/engine_closure.rst |
-| engine hold | not negative at SS, TT and FF | missed: -12.1 ps at FF on 72 endpoints in sign-off (through the tile views); flat timing -17.7 ps at FF and -1.4 ps at TT; tile partial-sum and drain outputs into the data-gradient and drain-collector registers | runs/engine_closure.rst |
-| engine clock latency and skew | 595 ps to any flop, 100 ps skew, tile pins within 20 ps, tile pins at most 595 ps less the tiles' pin-to-flop latency | any flop at most 490 ps at SS, skew 72 ps; tile pins 237 to 272 ps at SS against 385 ps; tile pins 34.6 ps apart at SS and 22.1 ps at TT (missed) | `checks/clock_tree.tcl` on the routed engine |
-| tile views against flat timing | within 10 ps | missed: 6,539 (SS), 1,242 (TT) and 593 (FF) of 10,464 slacks over 10 ps, median hold +11.4 ps at SS (from 8,572, 6,823, 6,503 and +34.2 ps with the earlier views) | runs/tile_views.rst, runs/engine_closure.rst |
-| engine hold buffers | under 8% of cell area | 5.50% (2,460 buffers; 7.56% before the scan reorder) | `checks/hold_buffers.tcl` on the engine's final netlist |
-| SLVT share | at most 28% of cells | tile 1.2%, engine 0% | `checks/vt_share.py` |
-| engine static IR drop | at most 2% | 1.32% | engine sign-off run, runs/engine_closure.rst |
-| engine routing | no marker | 0 markers after 20 passes | runs/engine_closure.rst |
+| sustained input | at least 0.99 rows per cycle | 0.9922 | bench `+test=workload`; release run |
+| bench, coverage | all runs pass, 90% lines and branches | all runs, coverage passes | release run, both levels |
+| mutants caught | 85% of 30, 70% of 20 in control | passes at both levels | release run |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; with `--release`, 28 | release run |
+| tile setup and hold | not negative | +30.2 ps at SS, +12.3 ps at FF | release run |
+| tile clock latency, pin to flop | at most 350 ps | 161 to 222 ps at SS (mean 192) | `checks/clock_tree.tcl`, release run |
+| tile hold buffers | under 8% of cell area | passes | `checks/hold_buffers.tcl`, release run |
+| engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, open: slack (hold at FF) | release run |
+| engine setup | not negative at SS | +5.7 ps | release run |
+| engine power | recorded | 129.3 mW at TT on the workload | release run |
+| engine hold | not negative at SS, TT and FF | +22.0 ps at SS, +4.7 ps at TT; missed at FF: -10.7 ps, read-back entry registers (`bank.reader.entry_data`) and tile outputs into the data-gradient registers | release run |
+| engine slew, capacitance, fanout | Liberty and SDC limits | pass (the repair stage swapped the one driver over the slew limit to LVT) | release run |
+| engine clock latency and skew | 595 ps to any flop, 100 ps skew, tile pins within 20 ps at FF, tile pins at most 595 ps less the tiles' pin-to-flop latency | any flop at most 503 ps at SS, skew 83 ps at SS; tile pins 267 to 292 ps at SS against 384 ps; tile pins 21.7 ps apart at FF (missed) | `checks/clock_tree.tcl`, release run |
+| flat timing across the hierarchy | not negative | setup +5.7 ps at SS, hold +4.7 ps at TT; missed at FF: -10.7 ps, the same endpoints as sign-off | `checks/flat_timing.tcl`, release run (run again alone, see runs/release_1_0.rst) |
+| tile views against flat timing | within 10 ps | missed: 7,193 (SS), 1,909 (TT) and 642 (FF) of 10,464 slacks over 10 ps | `checks/model_vs_flat.tcl`, release run |
+| engine hold buffers | under 8% of cell area | 5.52% | release run, final stage |
+| SLVT share | at most 28% of cells | passes at both levels | `checks/vt_share.py`, release run |
+| engine static IR drop | at most 2% | 1.32% on VSS, 0.97% on VDD | release run |
+| engine routing | no marker | 0 markers | release run |
 | die area | tile 4,629 um2, engine 124,532 um2 | 4,628.4 and 124,531 um2 | sign-off goals |
 
 ## Status
 
 The RTL is frozen (commit a14861a). The reference model, the engine testbench, coverage and the mutation bars pass at both levels.
 
-- **Tile (`bge_tile`): signed off.** A full `signoff run` under the current lock gave SIGNOFF PASS (runs/bge_tile_signoff.txt). Its Liberty views were rewritten: `write_timing_model` left the derates out of the setup and hold constraints, so the views were optimistic by a median 34 ps in hold at SS; the constraints now come from each pin's own slacks (runs/tile_views.rst).
-- **Engine (`bge_engine`): open.** Rebuilt with the new views, the top's scan chains stitched again after the tree, the memories a halo apart and the read-back handshake under its logic; it routed with no marker and its hold buffers fell to 5.5% of the cell area (runs/engine_closure.rst). It misses hold at FF by 12.1 ps on tile outputs into the data-gradient and drain-collector registers; the repair stage on the routed database found them, but its detailed route did not converge and was stopped. See the engine's sign-off verdict in runs/bge_engine_signoff.txt.
-- **Own checks** (`checks/`, `make own-checks`): on the rebuilt engine, scan shift, SLVT share and hold-buffer area pass; flat timing misses hold at FF and TT, the tile pins' spread misses 20 ps at SS and TT, and the tile views miss the 10 ps target at every corner. On the tile every own check passes. Each miss stands in signoff/pending.
+- **Tile (`bge_tile`): signed off.** SIGNOFF PASS in the release run, and SIGNOFF PASS under `--release` (runs/release_1_0.rst). Its abstract now leaves the M6 bands free: `write_abstract_lef` had merged shapes across them, so the flow cuts the M6 obstructions back to the rows between the bands, after `flow/band_check.py` has shown the tile's layout clear there.
+- **Engine (`bge_engine`): open.** Hold at FF misses by about 11 ps after routing. The tile clock branches run about 28 ps faster once routed than the tree's estimate, and two leaves of the read-back logic stand 72 ps apart at FF. A repair with hold buffers on the routed database could not be routed in the time of a run (two full sweeps of the detailed router, then DRT-1231), so the repair stage swaps threshold voltages only, which keeps every wire (runs/engine_eco.rst). It takes the slew miss away and gains about 4.6 ps of hold on the tile outputs.
+- **Own checks** (`checks/`, `make own-checks`): in the release run SLVT share, hold-buffer area, scan shift and the clock tree pass at both levels, except the engine's tile pins at FF (21.7 ps apart against 20 ps). Flat timing misses hold at FF with the same endpoints as sign-off, and the tile views miss the 10 ps target at every corner. Each miss stands in signoff/pending with its best figure and the attempts made.
+- **Found and not yet fixed:** `flow/views.tcl` sets the light output load after reading the parasitics, and OpenSTA does not take a port load set after a SPEF until the SPEF is read again, so the tile views' clock-to-output tables hold the arrival at the SDC's 10 fF load, placed at 1.44 fF. On one tile output at FF that is 9.9 ps late (1,046.7 ps against 1,056.5 ps of slack, tile of commit e88e972). This makes the views optimistic in hold on every tile output and is a likely part of the miss against flat timing; a fix rebuilds the tile views and the engine, which this release did not do.
 
-`make ci` runs in three lanes side by side (mutants, function sign-off and tests, layout through placement) and parses every reStructuredText file with warnings as errors. It took 17.1 minutes on a loaded machine; the mutation check is the long pole.
+`make ci` runs in three lanes side by side (mutants, function sign-off and tests, layout through placement) and parses every reStructuredText file with warnings as errors. Its last landing passed in 1,168 s (19.5 minutes) on the CI machine; it was not timed on an idle machine here.
 
-`make handoff` writes the hand-off views and their manifest, listed in the integration notes under Deliverables.
+`make handoff` writes the hand-off views and their manifest, listed in the integration notes under Deliverables; `make handoff-model-check` times the engine's Liberty views as a black box against the routed engine.
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. Its build inputs are those of commit df0da63, from which the release run built both levels in a fresh clone with an empty build folder (`make signoff`, then `signoff run --release` at both levels); runs/release_1_0.rst gives the run, its restarts and its figures.
+
+| level | `signoff run --record` | `signoff run --release` |
+|---|---|---|
+| tile | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
+| engine | SIGNOFF OPEN, 28 checks, open: slack | ENGINE_RELEASE |
+
+Open in this release; each check's miss stands in signoff/pending with its best figure:
+
+- engine hold at FF, -10.7 ps on 30 of 13,861 endpoints, after three attempts (hold uncertainty at global route, a routed repair with hold buffers, threshold-voltage swaps)
+- the engine's tile clock pins 21.7 ps apart at FF against 20 ps
+- flat timing, the same hold miss at FF
+- the tile views against flat timing, over 10 ps on 642 to 7,193 of 10,464 slacks; the late output load in `flow/views.tcl` is found and not yet fixed
+- the engine's hand-off Liberty against its own timing, outputs up to 21.7 ps off at SS (`make handoff-model-check`, on the engine of the closure run); the hand-off was not written from the release run's databases
+- the engine and tile scripts that repeat each other are not merged
 
 ## Tools
 
@@ -54,14 +76,14 @@ The project needs, on PATH: the sign-off command `signoff` (the project's sign-o
 |---|---|
 | `make ci` | the test command: model and unit tests, the four-state reset test, the reStructuredText check, `signoff run --only lock,design,bench,coverage,mutants` on the engine and `lock,design,bench` on the tile, the tile through placement with its floorplan and scan check, and `signoff run --early` at both levels; ends with `N passed, M failed` |
 | `make tile-final tile-views` | the tile to GDS, LEF, Liberty at SS, TT and FF, netlist and pin order |
-| `make engine-final` | the engine to GDS and netlist, with the tile views; `make engine-eco` repairs on the extracted routed database |
+| `make engine-final` | the engine to GDS and netlist, with the tile views; `make engine-eco` repairs on the extracted routed database by threshold-voltage swaps |
 | `make handoff` | the hand-off views, netlists, parasitics, constraints and manifest in `build/handoff` |
 | `make own-checks` | the project's own checks on the final databases of both levels |
 | `make signoff` | every level from a clean build to GDS, then `signoff run` at both levels and the project's own checks |
 | `tests/run_bench` | the engine testbench alone, all twelve runs |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
 
-Every stage saves a database in `build/` and reruns only when the content of its inputs changes. Runs use a fixed thread count, so they repeat exactly.
+Every stage saves a database in `build/` and reruns only when the content of its inputs changes. Runs use a fixed thread count; placement and the tree repeat exactly at that count, detailed routing did not always (879 against 924 markers after its second pass in two runs of the engine).
 
 ## Repository
 
