@@ -36,7 +36,24 @@ The detailed router that follows an extraction in the same session finds markers
 
 A repair by threshold voltage alone was tried as well, since it keeps every wire: the buffers of the tile clock branches went from LVT to RVT stage by stage. Two stages (four buffers) took the worst hold from -12.1 to -7.5 ps, and no further stage moved it, because the worst path was then a read-back entry register, which the tile clocks do not reach. It was not kept.
 
-Repair stage
-------------
+Repair with hold buffers
+------------------------
 
-On the routed database of the closure run (``flow/bge_engine/eco.tcl``, eight threads): hold at FF -12.1 ps before repair on 199 endpoints below the 10 ps target, 30 hold buffers inserted and one driver resized for the slew miss, worst hold +10.1 ps on repair's estimate. The detailed route left 278 markers after its first pass (about 45 minutes on a loaded machine), and each further pass sweeps the whole engine again, so the stage takes well over an hour however small the change.
+On the routed database of the closure run, with the parasitics from a session of their own: 199 endpoints below the 10 ps target, 30 hold buffers inserted and one driver resized for the slew miss, worst hold +10.1 ps on repair's estimate. The detailed route left 278 markers after its first pass (about 45 minutes on a loaded machine) and 142 after its second, each pass sweeping the whole engine again, mostly Metal Spacing markers between gated clock nets and the supply rails. Its third pass stopped on DRT-1231 (``buffers.weight_buffer[1].beat[0].odd_row[2]/SE`` has no access point), on a net that it had not been asked to route. Two sweeps of the router cost about 80 minutes, so a repair of this kind does not fit in a run.
+
+Repair by threshold voltage
+---------------------------
+
+The repair stage (``make engine-eco``) now swaps threshold voltages only, which keeps every wire and needs no route. It slows the tile clock branches stage by stage (east, west and every row together, so that the tiles stay balanced), then the launching register and data cells of each path short of 8 ps of hold, from LVT to RVT, and keeps a swap only if it lessens the hold shortfall and setup stays met. A driver over the slew limit goes from RVT to LVT. On the routed database of the closure run:
+
+=====================================  =========  ==========
+figure                                 routed     repaired
+=====================================  =========  ==========
+worst hold at FF                       -12.1 ps   -7.5 ps
+worst hold at TT                       +6.4 ps    +8.6 ps
+worst setup at SS                      +1.7 ps    +1.7 ps
+hold shortfall below 8 ps, in sum      1,094 ps   442 ps
+slew misses                            1          0
+=====================================  =========  ==========
+
+The last of the shortfall is on the read-back entry registers (``bank.reader.entry_data``), launched from a leaf about 72 ps earlier at FF than their capture leaf: every data cell there is RVT already, and the stage did not keep a swap of the launching register (it either broke setup or did not lessen the shortfall; the stage reports neither case). The release run's figures are in Release 1.0.
