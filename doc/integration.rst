@@ -77,13 +77,13 @@ Timing models
 
 The engine's Liberty views start from ``write_timing_model`` on the routed engine, one corner in each session, with the tile's view of that corner, the memories' views and the extracted parasitics, and ``flow/handoff/model.tcl`` then replaces what that command gets wrong, as for the tile's views. Each input's setup and hold constraint comes from the port's own slack against the clock that captures it, with the derates on and no uncertainty. Each clock-to-output table is moved to the value that the chip's 5% derates turn into equal errors early and late, at the port's 10 fF load. The clock-tree arcs carry the nominal insertion of each clock, the tiles' own insertion included. The inputs have no driving cell in these views, and every arc counts from the ``clk`` or ``ring_clk`` pin. They are timed in functional mode, so ``scan_en`` has no setup arc, and ``rst_n`` and ``ring_rst_n`` have no hold arc.
 
-``make handoff-model-check`` times each view as a black box under the engine's own constraints, with their budgets moved to the clock pins, and compares every port's slack with the detailed timing of the routed engine. It fails when a port differs by more than 10 ps. On the engine of the run record Engine closure the inputs agreed to 0.0 ps at every corner, which shows only that the constraints were written and moved correctly, since they come from the same paths. The outputs did not meet 10 ps:
+``make handoff-model-check`` times each view as a black box under the engine's own constraints, with their budgets moved to the clock pins, and compares every port's slack with the detailed timing of the routed engine. It fails when a port differs by more than 10 ps. On the engine of the run record Release 1.0 the inputs agreed to 0.0 ps at every corner, which shows only that the constraints were written and moved correctly, since they come from the same paths. The outputs did not meet 10 ps:
 
 ======  ===============  ==============  ==============  ===============
 corner  ports compared   outputs median  worst output    over 10 ps
 ======  ===============  ==============  ==============  ===============
 SS      516              12.7 ps         21.7 ps         265
-TT      516              9.4 ps          15.5 ps         15
+TT      516              9.4 ps          15.5 ps         12
 FF      516              7.3 ps          12.2 ps         1
 ======  ===============  ==============  ==============  ===============
 

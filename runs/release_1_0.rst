@@ -44,6 +44,19 @@ clock at the registers            mean 431 ps at SS, skew 69 ps
 
 Own checks (``make own-checks``, beside the engine's sign-off): SLVT share, hold-buffer area, the tile's clock tree, the engine's clock tree at TT and SS and scan shift at both levels pass. The engine's clock tree at FF fails, its tile pins 21.7 ps apart against 20 ps. The tile views against flat timing fail: 7,193 (SS), 1,909 (TT) and 642 (FF) of 10,464 slacks differ by more than 10 ps. Flat timing stopped in its first session: the two lanes wrote the same Liberty copy at once, and one session found its part file gone. With that fixed (commit 2c5dedc) it was run again alone on the same files and failed on hold at FF, -10.7 ps in both modes (TNS -209.8 ps), the same endpoints as sign-off; hold at TT (+4.7 ps) and SS pass.
 
+Hand-off
+--------
+
+``make handoff`` then wrote its 44 files from these databases (runs/handoff_manifest.txt), and ``make handoff-model-check`` timed the engine's Liberty views as a black box against the routed engine. It fails, as expected from the one-value limit of a table:
+
+======  ==============  ==============  ===================
+corner  outputs median  worst output    ports over 10 ps
+======  ==============  ==============  ===================
+SS      12.7 ps         21.7 ps         265 of 516
+TT      9.4 ps          15.5 ps         12 of 516
+FF      7.3 ps          12.2 ps         1 of 516
+======  ==============  ==============  ===================
+
 Verdicts
 --------
 

@@ -63,7 +63,7 @@ Open in this release; each check's miss stands in signoff/pending with its best 
 - the engine's tile clock pins 21.7 ps apart at FF against 20 ps
 - flat timing, the same hold miss at FF
 - the tile views against flat timing, over 10 ps on 642 to 7,193 of 10,464 slacks; the late output load in `flow/views.tcl` is found and not yet fixed
-- the engine's hand-off Liberty against its own timing, outputs up to 21.7 ps off at SS (`make handoff-model-check`, on the engine of the closure run); the hand-off was not written from the release run's databases
+- the engine's hand-off Liberty against its own timing, outputs up to 21.7 ps optimistic at SS, 15.5 ps at TT and 12.2 ps at FF (`make handoff-model-check` on the release run's engine); `make handoff` wrote its 44 files from the release run's databases (runs/handoff_manifest.txt)
 - the engine and tile scripts that repeat each other are not merged
 
 ## Tools
