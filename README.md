@@ -19,8 +19,8 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 | mutants caught | 85% of 30, 70% of 20 in control | passes at both levels | release run |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; with `--release`, 28 | release run |
 | tile setup and hold | not negative | +30.2 ps at SS, +12.3 ps at FF | release run |
-| tile clock latency, pin to flop | at most 350 ps | 161 to 222 ps at SS (mean 192) | `checks/clock_tree.tcl`, release run |
-| tile hold buffers | under 8% of cell area | passes | `checks/hold_buffers.tcl`, release run |
+| tile clock latency, pin to flop | at most 350 ps | 129 to 151 ps at TT, skew 21.7 ps | `checks/clock_tree.tcl`, release run |
+| tile hold buffers | under 8% of cell area | 4.47% | `checks/hold_buffers.tcl`, release run |
 | engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, open: slack (hold at FF) | release run |
 | engine setup | not negative at SS | +5.7 ps | release run |
 | engine power | recorded | 129.3 mW at TT on the workload | release run |
@@ -29,8 +29,8 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 | engine clock latency and skew | 595 ps to any flop, 100 ps skew, tile pins within 20 ps at FF, tile pins at most 595 ps less the tiles' pin-to-flop latency | any flop at most 503 ps at SS, skew 83 ps at SS; tile pins 267 to 292 ps at SS against 384 ps; tile pins 21.7 ps apart at FF (missed) | `checks/clock_tree.tcl`, release run |
 | flat timing across the hierarchy | not negative | setup +5.7 ps at SS, hold +4.7 ps at TT; missed at FF: -10.7 ps, the same endpoints as sign-off | `checks/flat_timing.tcl`, release run (run again alone, see runs/release_1_0.rst) |
 | tile views against flat timing | within 10 ps | missed: 7,193 (SS), 1,909 (TT) and 642 (FF) of 10,464 slacks over 10 ps | `checks/model_vs_flat.tcl`, release run |
-| engine hold buffers | under 8% of cell area | 5.52% | release run, final stage |
-| SLVT share | at most 28% of cells | passes at both levels | `checks/vt_share.py`, release run |
+| engine hold buffers | under 8% of cell area | 5.49% (2,454 buffers) | `checks/hold_buffers.tcl`, release run |
+| SLVT share | at most 28% of cells | tile 1.2%, engine 0% | `checks/vt_share.py`, release run |
 | engine static IR drop | at most 2% | 1.32% on VSS, 0.97% on VDD | release run |
 | engine routing | no marker | 0 markers | release run |
 | die area | tile 4,629 um2, engine 124,532 um2 | 4,628.4 and 124,531 um2 | sign-off goals |
@@ -50,7 +50,7 @@ The RTL is frozen (commit a14861a). The reference model, the engine testbench, c
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section. Its build inputs are those of commit df0da63, from which the release run built both levels in a fresh clone with an empty build folder (`make signoff`, then `signoff run --release` at both levels); runs/release_1_0.rst gives the run, its restarts and its figures.
+Release 1.0 is the commit that completes the table below. Its build inputs are those of commit df0da63, from which the release run built both levels in a fresh clone with an empty build folder (`make signoff`, then `signoff run --release` at both levels); runs/release_1_0.rst gives the run, its restarts and its figures.
 
 | level | `signoff run --record` | `signoff run --release` |
 |---|---|---|
