@@ -78,8 +78,9 @@ The project needs, on PATH: the sign-off command `signoff` (the project's sign-o
 | `make tile-final tile-views` | the tile to GDS, LEF, Liberty at SS, TT and FF, netlist and pin order |
 | `make engine-final` | the engine to GDS and netlist, with the tile views; `make engine-eco` repairs on the extracted routed database by threshold-voltage swaps |
 | `make handoff` | the hand-off views, netlists, parasitics, constraints and manifest in `build/handoff` |
+| `make handoff-model-check` | times the engine's hand-off Liberty views as a black box against the routed engine; fails when a port is more than 10 ps off |
 | `make own-checks` | the project's own checks on the final databases of both levels |
-| `make signoff` | every level from a clean build to GDS, then `signoff run` at both levels and the project's own checks |
+| `make signoff` | every level from a clean build to GDS, then `signoff run` at both levels and the project's own checks (the tile's sign-off beside the engine's build, the own checks beside the engine's sign-off) |
 | `tests/run_bench` | the engine testbench alone, all twelve runs |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
 
