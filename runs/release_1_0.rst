@@ -66,7 +66,7 @@ level      run                   verdict
 tile       ``--record``          SIGNOFF PASS, 27 checks passed
 tile       ``--release``         SIGNOFF PASS, 28 checks passed (the record check compared 15 figures)
 engine     ``--record``          SIGNOFF OPEN, 28 checks passed, open: slack (hold at FF)
-engine     ``--release``         ENGINE_RELEASE
+engine     ``--release``         SIGNOFF FAIL, 29 checks passed, failed: slack (open items fail here)
 =========  ====================  ======================================================================
 
-The verdict lines are kept as runs/bge_tile_signoff.txt, runs/bge_tile_signoff_release.txt and runs/bge_engine_signoff.txt. A first ``--release`` run of the engine beside the own checks was stopped when the machine ran short of memory, and was started again after them.
+The verdict lines are kept as runs/bge_tile_signoff.txt, runs/bge_tile_signoff_release.txt, runs/bge_engine_signoff.txt and runs/bge_engine_signoff_release.txt. A first ``--release`` run of the engine beside the own checks was stopped when the machine ran short of memory, and was started again after them.

@@ -55,7 +55,7 @@ Release 1.0 is the commit that completes the table below. Its build inputs are t
 | level | `signoff run --record` | `signoff run --release` |
 |---|---|---|
 | tile | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
-| engine | SIGNOFF OPEN, 28 checks, open: slack | ENGINE_RELEASE |
+| engine | SIGNOFF OPEN, 28 checks, open: slack | SIGNOFF FAIL, 29 checks passed, failed: slack (an open item fails under the release bars) |
 
 Open in this release; each check's miss stands in signoff/pending with its best figure:
 
