@@ -33,6 +33,10 @@ proc twin {inst vt} {
   [ord::get_db] findMaster $name
 }
 
+proc lvt_only {insts} {
+  lmap inst $insts { expr {[string match *_L [[$inst getMaster] getName]] ? $inst : [continue]} }
+}
+
 proc swap {insts vt} {
   foreach inst $insts {
     set master [twin $inst $vt]
@@ -58,14 +62,16 @@ proc shortfall {} {
   return $sum
 }
 
-# A change stands if it lessens the hold shortfall and leaves setup met.
+# A change stands if it lessens the hold shortfall, leaves setup met and makes no hold miss worse.
 proc try {insts label} {
   global file setup_floor
   set before [shortfall]
+  set hold_before [sta::worst_slack -min]
   swap $insts RVT
   set setup [sta::worst_slack -max]
   set after [shortfall]
-  if {$after < $before - 0.05 && $setup >= $setup_floor} {
+  set hold [sta::worst_slack -min]
+  if {$after < $before - 0.05 && $setup >= $setup_floor && ($hold >= min(0, $hold_before) - 0.05)} {
     puts $file [format "%s: %d to RVT, shortfall %.1f to %.1f ps, worst setup %.1f ps, hold %.1f ps" $label \
       [llength $insts] $before $after $setup [sta::worst_slack -min]]
     flush $file
@@ -94,6 +100,76 @@ if {![dict size $stages]} {
 }
 dict for {stage insts} $stages {
   try $insts "tile clock stage $stage"
+}
+
+# The delay trims ahead of the east and west branches, both sides together.
+set trims {}
+foreach side {east west} {
+  set net [[[$block findInst clock_tile_$side] findITerm A] getNet]
+  while {[set driver [net_driver $net]] ne "" && [string match clock_trim_* [[$driver getInst] getName]]} {
+    lappend trims [$driver getInst]
+    set net [[input_of [$driver getInst]] getNet]
+  }
+}
+set trims [lvt_only $trims]
+if {[llength $trims]} {
+  try $trims "tile clock trims ahead of both branches"
+}
+
+# The register tree's regions were balanced at the slow corner on estimated wires, and once routed they come
+# apart: at FF the west region next to the read-back entry registers clocked them 79 ps before the south
+# region that captures them. Each region's tree is slowed level by level below its trunk, then stage by stage
+# up its trunk, every buffer of a level together, so that the region's own skew stays as it was. The memories'
+# own clock buffers stay as they are, since a later memory clock needs more hold on its inputs.
+proc tree_levels {net} {
+  set levels {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set level {}
+    set next {}
+    foreach net $frontier {
+      foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        if {[is_buffer $inst] && ![string match clock_memory_* [$inst getName]]} {
+          lappend level $inst
+          set output [[output_of $inst] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    if {[llength $level]} {
+      lappend levels $level
+    }
+    set frontier $next
+  }
+  return $levels
+}
+
+set regions {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_((north|west|south)_[0-9]+)_([0-9]+)$} [$inst getName] -> region - stage]} {
+    dict set regions $region $stage $inst
+  }
+}
+if {![dict size $regions]} {
+  error "no trunk of the register tree"
+}
+dict for {region stages} $regions {
+  set last [lindex [lsort -integer [dict keys $stages]] end]
+  set groups [tree_levels [[output_of [dict get $stages $last]] getNet]]
+  foreach stage [lsort -integer -decreasing [dict keys $stages]] {
+    lappend groups [list [dict get $stages $stage]]
+  }
+  set level 0
+  foreach group $groups {
+    set group [lvt_only $group]
+    if {[llength $group]} {
+      try $group "region $region, level $level"
+    }
+    incr level
+  }
 }
 
 # Then each short path in turn: its launching register and data cells from LVT to RVT. The paths are read
@@ -147,6 +223,12 @@ foreach {- pin} $pins {
 }
 
 report_slacks $file after
+set misses [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0]
+puts $file "[llength $misses] hold misses left (at most 50 listed):"
+foreach path $misses {
+  puts $file [format "  %.1f ps %s, from %s" [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+}
 close $file
 puts [exec cat $build/reports/eco.txt]
 save_stage 6_eco
