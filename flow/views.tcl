@@ -59,6 +59,8 @@ set derate_early 0.95
 unset_timing_derate
 set light 1.44
 set_load $light [all_outputs]
+# OpenSTA takes a port load set after the parasitics only once they are read again
+read_spef $build/final.spef
 set_output_delay 0 -clock clk [all_outputs]
 set arrivals {}
 set spread {}

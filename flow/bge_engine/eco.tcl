@@ -116,6 +116,76 @@ if {[llength $trims]} {
   try $trims "tile clock trims ahead of both branches"
 }
 
+# The tile clock pins may stand clock(tile_pin_spread) apart at FF, late arrivals, where the tiles' input hold
+# window binds. While they stand further apart, the buffers above the earliest pin that the latest pin does not
+# share are slowed one at a time from the pin upwards, and a swap stands if it narrows the spread, makes no
+# hold miss worse and leaves setup met. The eco's margin of 1 ps stands for the extraction of sign-off.
+proc tile_pin_arrivals {} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == bge_tile" *] -filter "name == clk"] {
+    sta::redirect_string_begin
+    report_arrival -scene fast $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+      error "no arrival at [get_full_name $pin]: $text"
+    }
+    dict set arrivals [sta::sta_to_db_pin $pin] $late
+  }
+  if {[dict size $arrivals] != 16} {
+    error "[dict size $arrivals] tile clock pins, not 16"
+  }
+  return $arrivals
+}
+
+# clock buffers above a tile clock pin (an odb pin), from the pin upwards
+proc clock_chain {iterm} {
+  set net [$iterm getNet]
+  set chain {}
+  while {[set driver [net_driver $net]] ne "" && [is_buffer [$driver getInst]]} {
+    lappend chain [$driver getInst]
+    set net [[input_of [$driver getInst]] getNet]
+  }
+  return $chain
+}
+
+proc spread {arrivals} {
+  set values [dict values $arrivals]
+  expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+}
+
+set spread_target [expr {$clock(tile_pin_spread) - 1}]
+set arrivals [tile_pin_arrivals]
+puts $file [format "tile clock pins at FF: %.1f ps apart" [spread $arrivals]]
+while {[spread $arrivals] > $spread_target} {
+  set order [lsort -real -stride 2 -index 1 $arrivals]
+  set earliest [lindex $order 0]
+  set latest [lindex $order end-1]
+  set shared [clock_chain $latest]
+  set kept 0
+  foreach inst [lvt_only [clock_chain $earliest]] {
+    if {$inst in $shared} continue
+    set before [spread $arrivals]
+    set hold_before [sta::worst_slack -min]
+    swap [list $inst] RVT
+    set after [tile_pin_arrivals]
+    set hold [sta::worst_slack -min]
+    set setup [sta::worst_slack -max]
+    if {[spread $after] < $before - 0.05 && $setup >= $setup_floor && $hold >= min(0, $hold_before) - 0.05} {
+      puts $file [format "tile clock pins: [$inst getName] to RVT, spread %.1f to %.1f ps, worst setup %.1f ps, hold %.1f ps" \
+        $before [spread $after] $setup $hold]
+      flush $file
+      set arrivals $after
+      set kept 1
+      break
+    }
+    swap [list $inst] LVT
+  }
+  if {!$kept} {
+    puts $file [format "tile clock pins: no swap narrows the spread of %.1f ps further" [spread $arrivals]]
+    break
+  }
+}
+
 # The register tree's regions were balanced at the slow corner on estimated wires, and once routed they come
 # apart: at FF the west region next to the read-back entry registers clocked them 79 ps before the south
 # region that captures them. Each region's tree is slowed level by level below its trunk, then stage by stage
