@@ -82,12 +82,12 @@ The engine's Liberty views start from ``write_timing_model`` on the routed engin
 ======  ===============  ==============  ==============  ===============
 corner  ports compared   outputs median  worst output    over 10 ps
 ======  ===============  ==============  ==============  ===============
-SS      516              12.7 ps         21.7 ps         265
-TT      516              9.4 ps          15.5 ps         12
-FF      516              7.3 ps          12.2 ps         1
+SS      516              12.7 ps         23.8 ps         265
+TT      516              9.4 ps          16.7 ps         14
+FF      516              7.3 ps          13.0 ps         2
 ======  ===============  ==============  ==============  ===============
 
-Every output beyond the limit is optimistic in both setup and hold by the same amount: its earliest and latest arrivals lie further apart than the chip's derates can spread one table value (``wg_valid`` at TT: 15.5 ps). A chip that times the engine through these views should add that much uncertainty at the outputs, or read the detailed netlist and parasitics.
+Every output beyond the limit is optimistic in both setup and hold by the same amount: its earliest and latest arrivals lie further apart than the chip's derates can spread one table value (``wg_valid`` at TT: 16.7 ps). A chip that times the engine through these views should add that much uncertainty at the outputs, or read the detailed netlist and parasitics.
 
 The kit's extraction rules hold a single RC model, so the three parasitic files hold the same values under each corner's name, as in the final stage and in sign-off.
 
@@ -178,13 +178,13 @@ Known limits
 =========================  ======================================================================  =====================
 item                       figure                                                                  source
 =========================  ======================================================================  =====================
-engine hold at FF          -10.7 ps on 30 of 13,861 endpoints, the read-back entry registers and   Release 1.0
-                           tile outputs into the data-gradient registers
-tile clock pins            21.7 ps apart at FF against 20 ps                                       Release 1.0
-tile views against flat    over 10 ps on 7,193 (SS), 1,909 (TT) and 642 (FF) of 10,464 slacks;     Release 1.0
-                           the clock-to-output tables are about 10 ps late at FF, since the
-                           light output load is set after the parasitics are read
-engine views against       outputs up to 21.7 ps optimistic at SS (15.5 at TT, 12.2 at FF),        Timing models
+engine hold at FF          -11.6 ps on 16 of 13,861 endpoints: an operand input into a buffer      Release 1.0
+                           macro, the scan input of a read-back entry register and tile outputs
+                           of row 3 into the data-gradient registers
+tile views against flat    over 10 ps on 6,630 (SS), 2,471 (TT) and 837 (FF) of 10,464 slacks,     Release 1.0
+                           worst 73.6 ps on a drain output's hold at SS: one table value cannot
+                           hold both the early and the late arrival
+engine views against       outputs up to 23.8 ps optimistic at SS (16.7 at TT, 13.0 at FF),        Timing models
 detailed timing            inputs within 0.1 ps
 hand-off SDC on a black    the budgets name internal register pins, so a timer that reads the      hand-off model check
 box                        engine as a black box must move them by the insertion (about 330 ps

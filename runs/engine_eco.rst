@@ -57,3 +57,34 @@ slew misses                            1          0
 =====================================  =========  ==========
 
 The last of the shortfall is on the read-back entry registers (``bank.reader.entry_data``), launched from a leaf about 72 ps earlier at FF than their capture leaf: every data cell there is RVT already, and the stage did not keep a swap of the launching register (it either broke setup or did not lessen the shortfall; the stage reports neither case). The release run's figures are in Release 1.0.
+
+Regions of the register tree, root trims and the tile pin spread
+----------------------------------------------------------------
+
+On the earlier release run's routed engine the read-back entry registers were launched by leaves of the west region (``clock_west_0``) that clocked them about 79 ps before the south leaves that capture them at FF: the regions had been balanced at SS on estimated wires. The stage now also slows, threshold voltage only and each change kept under the same rule (the shortfall falls, setup stays met, no hold miss gets worse):
+
+- the delay trims at the root ahead of both tile branches, together;
+- the buffers above the earliest tile clock pin that the latest pin does not share, one at a time from the pin upwards, while the 16 pins stand more than 19 ps apart at FF (late arrivals, the specification's 20 ps less 1 ps for the difference of extraction);
+- each region of the register tree below its trunk, level by level, then the trunk's stages from the last to the first;
+- the launching cells of each path still short, and drivers over the slew limit back to LVT.
+
+It lists the hold misses left. In the release run at commit 4eb9779 (build/bge_engine/reports/eco.txt, excerpt):
+
+.. code-block:: text
+
+   routed: slow setup -9.7 hold -7.6, typical setup 195.2 hold -16.5, fast setup 281.4 hold -22.6, 1 slew misses
+   tile clock stage clock_tile_1: 2 to RVT, shortfall 1516.7 to 1154.3 ps, worst setup -9.7 ps, hold -22.6 ps
+   tile clock pins at FF: 21.7 ps apart
+   tile clock pins: clock_trim_20 to RVT, spread 21.7 to 19.3 ps, worst setup -9.7 ps, hold -22.6 ps
+   tile clock pins: clock_trim_13 to RVT, spread 19.3 to 17.4 ps, worst setup -9.7 ps, hold -22.6 ps
+   region west_0, level 0: 1 to RVT, shortfall 660.9 to 596.4 ps, worst setup -3.5 ps, hold -20.5 ps
+   region west_0, level 1: 2 to RVT, shortfall 596.4 to 499.0 ps, worst setup 6.0 ps, hold -17.5 ps
+   region west_0, level 2: 27 to RVT, shortfall 499.0 to 395.9 ps, worst setup 16.0 ps, hold -13.5 ps
+   region west_0, level 4: 1 to RVT, shortfall 395.9 to 382.2 ps, worst setup 22.9 ps, hold -10.4 ps
+   after: slow setup 22.9 hold 25.2, typical setup 201.9 hold 3.9, fast setup 285.6 hold -10.4, 0 slew misses
+   15 hold misses left (at most 50 listed):
+     -10.4 ps bank.reader.entry_data[0][337]$_SDFFE_PN0N_/SI, from skew.grad_tag_chain[14][3]$_SDFF_PN0_/QN
+     -5.2 ps dgrad.column[3].stage[0][5]$_SDFF_PP0_/D, from row[3].column[1].tile/psum_south_data[53]
+     -4.4 ps buffers.buffer[1].gradient_macro.macro/wd_in[43], from op_data[43]
+
+Slowing the west region's launching leaves also took setup at SS from -9.7 to +22.9 ps. The tile clock pins closed at FF (17.4 ps apart against 20 ps). Hold at FF stayed at -10.4 ps on the stage's timing and -11.6 ps in sign-off, on 16 endpoints: the scan input of one read-back entry register, tile outputs of row 3 into the data-gradient registers and one operand input into a buffer macro. Each needs delay in its data path, which a threshold-voltage swap no longer gives with setup met; hold buffers need a detailed route on the routed database, which did not fit in a run (above).

@@ -8,7 +8,7 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 
 ## Targets and results
 
-**Release 1.0, not signed off.** The tile gives SIGNOFF PASS, also under the release bars. The engine misses hold at FF by about 11 ps on a few read-back entry registers and tile outputs, and the tile pins' spread at FF by 1.7 ps; its open items stand in [signoff/pending](signoff/pending). Figures below come from the release run (see Release 1.0) unless the row names another run.
+**Release 1.0, not signed off.** The tile gives SIGNOFF PASS, also under the release bars. The engine misses hold at FF by 11.6 ps on 16 endpoints (an operand input into a buffer macro, the scan input of a read-back entry register, tile outputs into the data-gradient registers); its open items stand in [signoff/pending](signoff/pending). Figures below come from the release run, a clean-checkout build of commit 4eb9779 (see Release 1.0), unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -22,14 +22,14 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 | tile clock latency, pin to flop | at most 350 ps | 129 to 151 ps at TT, skew 21.7 ps | `checks/clock_tree.tcl`, release run |
 | tile hold buffers | under 8% of cell area | 4.47% | `checks/hold_buffers.tcl`, release run |
 | engine sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, open: slack (hold at FF) | release run |
-| engine setup | not negative at SS | +5.7 ps | release run |
+| engine setup | not negative at SS | +22.9 ps | release run |
 | engine power | recorded | 129.3 mW at TT on the workload | release run |
-| engine hold | not negative at SS, TT and FF | +22.0 ps at SS, +4.7 ps at TT; missed at FF: -10.7 ps, read-back entry registers (`bank.reader.entry_data`) and tile outputs into the data-gradient registers | release run |
+| engine hold | not negative at SS, TT and FF | +25.2 ps at SS, +3.9 ps at TT; missed at FF: -11.6 ps on 16 of 13,861 endpoints, `op_data[43]` into a buffer macro, a read-back entry register's scan input (-10.4 ps) and tile outputs of row 3 into the data-gradient registers (-5.2 ps) | release run |
 | engine slew, capacitance, fanout | Liberty and SDC limits | pass (the repair stage swapped the one driver over the slew limit to LVT) | release run |
-| engine clock latency and skew | 595 ps to any flop, 100 ps skew, tile pins within 20 ps at FF, tile pins at most 595 ps less the tiles' pin-to-flop latency | any flop at most 503 ps at SS, skew 83 ps at SS; tile pins 267 to 292 ps at SS against 384 ps; tile pins 21.7 ps apart at FF (missed) | `checks/clock_tree.tcl`, release run |
-| flat timing across the hierarchy | not negative | setup +5.7 ps at SS, hold +4.7 ps at TT; missed at FF: -10.7 ps, the same endpoints as sign-off | `checks/flat_timing.tcl`, release run (run again alone, see runs/release_1_0.rst) |
-| tile views against flat timing | within 10 ps | missed: 7,193 (SS), 1,909 (TT) and 642 (FF) of 10,464 slacks over 10 ps | `checks/model_vs_flat.tcl`, release run |
-| engine hold buffers | under 8% of cell area | 5.49% (2,454 buffers) | `checks/hold_buffers.tcl`, release run |
+| engine clock latency and skew | 595 ps to any flop, 100 ps skew, tile pins within 20 ps at FF, tile pins at most 595 ps less the tiles' pin-to-flop latency | any flop at most 508.5 ps at SS, skew 64.6 ps at SS (74.3 ps at FF); tile pins 267 to 292 ps at SS against 384 ps; tile pins 17.4 ps apart at FF | `checks/clock_tree.tcl`, release run |
+| flat timing across the hierarchy | not negative | setup +22.9 ps at SS, hold +3.9 ps at TT; missed at FF: -11.6 ps, the same endpoints as sign-off | `checks/flat_timing.tcl`, release run |
+| tile views against flat timing | within 10 ps | missed: 6,630 (SS), 2,471 (TT) and 837 (FF) of 10,464 slacks over 10 ps, worst 73.6 ps | `checks/model_vs_flat.tcl`, release run |
+| engine hold buffers | under 8% of cell area | 5.26% (2,347 buffers) | `checks/hold_buffers.tcl`, release run |
 | SLVT share | at most 28% of cells | tile 1.2%, engine 0% | `checks/vt_share.py`, release run |
 | engine static IR drop | at most 2% | 1.32% on VSS, 0.97% on VDD | release run |
 | engine routing | no marker | 0 markers | release run |
@@ -40,9 +40,9 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 The RTL is frozen (commit a14861a). The reference model, the engine testbench, coverage and the mutation bars pass at both levels.
 
 - **Tile (`bge_tile`): signed off.** SIGNOFF PASS in the release run, and SIGNOFF PASS under `--release` (runs/release_1_0.rst). Its abstract now leaves the M6 bands free: `write_abstract_lef` had merged shapes across them, so the flow cuts the M6 obstructions back to the rows between the bands, after `flow/band_check.py` has shown the tile's layout clear there.
-- **Engine (`bge_engine`): open.** Hold at FF misses by about 11 ps after routing. The tile clock branches run about 28 ps faster once routed than the tree's estimate, and two leaves of the read-back logic stand 72 ps apart at FF. A repair with hold buffers on the routed database could not be routed in the time of a run (two full sweeps of the detailed router, then DRT-1231), so the repair stage swaps threshold voltages only, which keeps every wire (runs/engine_eco.rst). It takes the slew miss away and gains about 4.6 ps of hold on the tile outputs.
-- **Own checks** (`checks/`, `make own-checks`): in the release run SLVT share, hold-buffer area, scan shift and the clock tree pass at both levels, except the engine's tile pins at FF (21.7 ps apart against 20 ps). Flat timing misses hold at FF with the same endpoints as sign-off, and the tile views miss the 10 ps target at every corner. Each miss stands in signoff/pending with its best figure and the attempts made.
-- **Found and not yet fixed:** `flow/views.tcl` sets the light output load after reading the parasitics, and OpenSTA does not take a port load set after a SPEF until the SPEF is read again, so the tile views' clock-to-output tables hold the arrival at the SDC's 10 fF load, placed at 1.44 fF. On one tile output at FF that is 9.9 ps late (1,046.7 ps against 1,056.5 ps of slack, tile of commit e88e972). This makes the views optimistic in hold on every tile output and is a likely part of the miss against flat timing; a fix rebuilds the tile views and the engine, which this release did not do.
+- **Engine (`bge_engine`): open.** Hold at FF misses by 11.6 ps on 16 endpoints. Once routed, the tile clock branches run faster than the tree's estimate and the register tree's regions come apart (a west leaf clocked the read-back entry registers 79 ps before their south capture leaf at FF). A repair with hold buffers on the routed database could not be routed in the time of a run (two full sweeps of the detailed router, then DRT-1231), so the repair stage swaps threshold voltages only, which keeps every wire (runs/engine_eco.rst): tile branch stages, the root trims, the buffers above the earliest tile clock pin and the tree's regions level by level. In the release run it took routed hold at FF from -22.6 to -10.4 ps on its own timing, setup at SS from -9.7 to +22.9 ps, and the tile clock pins from 21.7 to 17.4 ps apart at FF.
+- **Own checks** (`checks/`, `make own-checks`): in the release run 10 passed and 2 failed. SLVT share, hold-buffer area, scan shift and the clock tree pass at both levels and at SS, TT and FF. Flat timing misses hold at FF with the same endpoints as sign-off, and the tile views miss the 10 ps target at every corner. Each miss stands in signoff/pending with its best figure and the attempts made.
+- **Fixed in this release:** `flow/views.tcl` set the light output load after reading the parasitics, which OpenSTA takes only once the SPEF is read again, so the tile views' clock-to-output tables had held the arrival at the SDC's 10 fF load (9.9 ps late on one tile output at FF, tile of commit e88e972). The views now read the SPEF again after the load. In the release run the views still miss flat timing (6,630, 2,471 and 837 slacks over 10 ps, against 7,193, 1,909 and 642 before), so the late load was not the main cause: one table value cannot hold both the early and the late arrival.
 
 `make ci` runs in three lanes side by side (mutants, function sign-off and tests, layout through placement) and parses every reStructuredText file with warnings as errors. Its last landing passed in 1,168 s (19.5 minutes) on the CI machine; it was not timed on an idle machine here.
 
@@ -50,7 +50,7 @@ The RTL is frozen (commit a14861a). The reference model, the engine testbench, c
 
 ## Release 1.0
 
-Release 1.0 is the commit that completes the table below. Its build inputs are those of commit df0da63, from which the release run built both levels in a fresh clone with an empty build folder (`make signoff`, then `signoff run --release` at both levels); runs/release_1_0.rst gives the run, its restarts and its figures.
+Release 1.0 is the commit that completes the table below. Its build inputs are those of commit 4eb9779, from which the release run built both levels in a fresh clone with an empty build folder on a newly set-up machine, in one `make signoff` without a restart, then `signoff run --release` at both levels and `make handoff`; runs/release_1_0.rst gives the run and its figures, and an earlier release run of commit df0da63.
 
 | level | `signoff run --record` | `signoff run --release` |
 |---|---|---|
@@ -59,11 +59,10 @@ Release 1.0 is the commit that completes the table below. Its build inputs are t
 
 Open in this release; each check's miss stands in signoff/pending with its best figure:
 
-- engine hold at FF, -10.7 ps on 30 of 13,861 endpoints, after three attempts (hold uncertainty at global route, a routed repair with hold buffers, threshold-voltage swaps)
-- the engine's tile clock pins 21.7 ps apart at FF against 20 ps
+- engine hold at FF, -11.6 ps on 16 of 13,861 endpoints, after three attempts (hold uncertainty at global route, a routed repair with hold buffers, threshold-voltage swaps by tile branch, tree region and path)
 - flat timing, the same hold miss at FF
-- the tile views against flat timing, over 10 ps on 642 to 7,193 of 10,464 slacks; the late output load in `flow/views.tcl` is found and not yet fixed
-- the engine's hand-off Liberty against its own timing, outputs up to 21.7 ps optimistic at SS, 15.5 ps at TT and 12.2 ps at FF (`make handoff-model-check` on the release run's engine); `make handoff` wrote its 44 files from the release run's databases (runs/handoff_manifest.txt)
+- the tile views against flat timing, over 10 ps on 837 to 6,630 of 10,464 slacks, after four attempts on the views
+- the engine's hand-off Liberty against its own timing, outputs up to 23.8 ps optimistic at SS, 16.7 ps at TT and 13.0 ps at FF (`make handoff-model-check` on the release run's engine; 265, 14 and 2 of 516 ports over 10 ps); `make handoff` wrote its 44 files from the release run's databases (runs/handoff_manifest.txt)
 - the engine and tile scripts that repeat each other are not merged
 
 ## Tools
