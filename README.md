@@ -44,7 +44,7 @@ The RTL is frozen (commit a14861a). The reference model, the engine testbench, c
 - **Own checks** (`checks/`, `make own-checks`): in the release run 10 passed and 2 failed. SLVT share, hold-buffer area, scan shift and the clock tree pass at both levels and at SS, TT and FF. Flat timing misses hold at FF with the same endpoints as sign-off, and the tile views miss the 10 ps target at every corner. Each miss stands in signoff/pending with its best figure and the attempts made.
 - **Fixed in this release:** `flow/views.tcl` set the light output load after reading the parasitics, which OpenSTA takes only once the SPEF is read again, so the tile views' clock-to-output tables had held the arrival at the SDC's 10 fF load (9.9 ps late on one tile output at FF, tile of commit e88e972). The views now read the SPEF again after the load. In the release run the views still miss flat timing (6,630, 2,471 and 837 slacks over 10 ps, against 7,193, 1,909 and 642 before), so the late load was not the main cause: one table value cannot hold both the early and the late arrival.
 
-`make ci` runs in three lanes side by side (mutants, function sign-off and tests, layout through placement) and parses every reStructuredText file with warnings as errors. Its last landing passed in 1,168 s (19.5 minutes) on the CI machine; it was not timed on an idle machine here.
+`make ci` runs in three lanes side by side (mutants, function sign-off and tests, layout through placement) and parses every reStructuredText file with warnings as errors. On an otherwise idle machine here it passed all 12 steps in 977 s (16.3 minutes) at commit d1fc5aa, the mutation lane setting the time.
 
 `make handoff` writes the hand-off views and their manifest, listed in the integration notes under Deliverables; `make handoff-model-check` times the engine's Liberty views as a black box against the routed engine.
 
