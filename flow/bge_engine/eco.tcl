@@ -14,6 +14,12 @@ set block [ord::get_db_block]
 set eco(hold_target) 8
 set eco(paths) 2000
 
+# The port budgets take their reference from the registers' clock arrivals when the SDC is read, so the
+# parasitics go in first (without them this stage read the operand input into a buffer macro 7 ps better
+# than sign-off), and again after the SDC for the port loads that it sets.
+foreach name [dict keys $corners] {
+  read_spef -corner $name $build/eco_before.spef
+}
 read_constraints
 foreach name [dict keys $corners] {
   read_spef -corner $name $build/eco_before.spef

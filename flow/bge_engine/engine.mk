@@ -4,6 +4,7 @@ ENGINE_BUILD := build/bge_engine
 ENGINE_THREADS := 4
 ENGINE_THREADS_route := 8
 ENGINE_THREADS_eco := 8
+ENGINE_THREADS_hold := 8
 engine_threads = $(or $(ENGINE_THREADS_$(1)),$(ENGINE_THREADS))
 engine_env = BLOCK=bge_engine THREADS=$(call engine_threads,$(1)) QT_QPA_PLATFORM=offscreen
 engine_openroad = openroad -exit -no_init -threads $(call engine_threads,$(1))
@@ -20,6 +21,7 @@ ENGINE_INPUTS_cts := flow/bge_engine/backend.tcl flow/bge_engine/clock.tcl flow/
 ENGINE_INPUTS_global_route := flow/bge_engine/backend.tcl flow/bge_engine/global_route.tcl constraints/bge_engine_func.sdc
 ENGINE_INPUTS_route := flow/bge_engine/backend.tcl flow/bge_engine/route.tcl
 ENGINE_INPUTS_eco := flow/bge_engine/backend.tcl flow/bge_engine/eco_extract.tcl flow/bge_engine/eco.tcl constraints/bge_engine_func.sdc
+ENGINE_INPUTS_hold := flow/bge_engine/backend.tcl flow/bge_engine/hold.tcl constraints/bge_engine_func.sdc
 ENGINE_INPUTS_final := flow/bge_engine/backend.tcl flow/bge_engine/final.tcl flow/bge_engine/stream.py constraints/bge_engine_func.sdc \
 	$(wildcard $(ENGINE_TILE_GDS))
 
@@ -58,7 +60,11 @@ $(ENGINE_BUILD)/6_eco.odb: $(ENGINE_BUILD)/6_route.odb $(ENGINE_BUILD)/stamps/ec
 	$(call engine_stage,eco_extract,$(call engine_openroad,eco) flow/bge_engine/eco_extract.tcl)
 	$(call engine_stage,eco,$(call engine_openroad,eco) flow/bge_engine/eco.tcl)
 
-$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/6_eco.odb $(ENGINE_BUILD)/stamps/final
+# Hold buffers where the threshold-voltage repair leaves a miss, and a detailed route of their nets.
+$(ENGINE_BUILD)/6_hold.odb: $(ENGINE_BUILD)/6_eco.odb $(ENGINE_BUILD)/stamps/hold
+	$(call engine_stage,hold,$(call engine_openroad,hold) flow/bge_engine/hold.tcl)
+
+$(ENGINE_BUILD)/final.gds: $(ENGINE_BUILD)/6_hold.odb $(ENGINE_BUILD)/stamps/final
 	$(call engine_stage,final,$(call engine_openroad,final) flow/bge_engine/final.tcl)
 	$(call engine_stage,stream,$${PYTHON_EXE:-python3} flow/bge_engine/stream.py $(ENGINE_BUILD)/final.def $(ENGINE_TILE_GDS) $@)
 
@@ -70,6 +76,7 @@ engine-cts: $(ENGINE_BUILD)/5_cts.odb
 engine-global-route: $(ENGINE_BUILD)/6_global_route.odb
 engine-route: $(ENGINE_BUILD)/6_route.odb
 engine-eco: $(ENGINE_BUILD)/6_eco.odb
+engine-hold: $(ENGINE_BUILD)/6_hold.odb
 engine-final: $(ENGINE_BUILD)/final.gds
 
-.PHONY: engine-synth engine-floorplan engine-scan engine-place engine-cts engine-global-route engine-route engine-eco engine-final
+.PHONY: engine-synth engine-floorplan engine-scan engine-place engine-cts engine-global-route engine-route engine-eco engine-hold engine-final

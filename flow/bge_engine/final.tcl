@@ -1,6 +1,6 @@
 source flow/library.tcl
 source flow/bge_engine/views.tcl
-read_db $build/6_eco.odb
+read_db $build/6_hold.odb
 
 # fill and supplies
 # The placer fills each gap in the implant of its neighbours, so every flavour in the database

@@ -1,0 +1,161 @@
+source flow/library.tcl
+source flow/bge_engine/views.tcl
+set corners {slow SS typical TT fast FF}
+open_stage 6_eco $corners
+read_macro_corners $corners
+set ::clock_tree_built 1
+source [kit_path setRC.tcl]
+set_routing_layers -signal $route(layers) -clock $cts(route_layers)
+set_dont_use $place(dont_use)
+set block [ord::get_db_block]
+
+# Hold buffers on the routed engine, for what the threshold-voltage repair leaves: paths that need delay in
+# their data path. The threshold-voltage repair changed no wire, so the parasitics that it read still hold.
+# The margin stands for the extraction of sign-off and for flat timing across the tiles, which read hold at
+# FF within 1.2 ps of each other in the release run at commit 4eb9779, and the repair stage read the
+# operand input into a buffer macro 3.3 ps better than sign-off there.
+set hold(margin) 6
+# detailed routes of the touched nets; each further one takes the nets of pins without an access point
+set hold(route_attempts) 3
+
+foreach name [dict keys $corners] {
+  read_spef -corner $name $build/eco_before.spef
+}
+read_constraints
+foreach name [dict keys $corners] {
+  read_spef -corner $name $build/eco_before.spef
+}
+
+proc report_slacks {file label} {
+  set line "$label:"
+  foreach corner {slow typical fast} {
+    append line [format " %s setup %.1f hold %.1f," $corner [sta::worst_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min]]
+  }
+  puts $file [format "%s %d slew misses" $line [sta::max_slew_violation_count]]
+  flush $file
+}
+
+proc list_misses {file} {
+  set misses [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0]
+  puts $file "[llength $misses] hold misses (at most 50 listed):"
+  foreach path $misses {
+    puts $file [format "  %.1f ps %s, from %s" [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+  }
+  flush $file
+}
+
+proc finish {file} {
+  close $file
+  puts [exec cat $::build/reports/hold.txt]
+  save_stage 6_hold
+}
+
+set file [open $build/reports/hold.txt w]
+report_slacks $file before
+if {[sta::worst_slack -min] >= $hold(margin)} {
+  puts $file "no change"
+  finish $file
+  return
+}
+list_misses $file
+
+# Hold repair inserts buffers and delay cells only; setup stays met at every corner.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+unset_dont_use $cts(hold_cells)
+repair_timing -hold -hold_margin $hold(margin) -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_vt_swap \
+  -skip_crit_vt_swap
+set_dont_use $cts(hold_cells)
+
+# Legalisation moves only the cells that repair added or resized: the others are locked around it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# every net at a new, resized or moved cell loses its wires and gets new guides
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+set touched {}
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  if {[dict exists $before $name]} {
+    incr changed
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+destroy_wires [dict values $touched]
+global_route -end_incremental -congestion_report_file $build/reports/congestion_hold.rpt
+global_connect
+puts $file [format "%d cells added, %d resized or moved, %d nets routed again" $added $changed [dict size $touched]]
+report_slacks $file "repaired, new nets unextracted"
+flush $file
+
+# The router holds a wire of a net with a non-default rule to that rule's spacing even where the wire was
+# routed before and meets the LEF's: on a trial on the routed tile, every marker of such a route was a
+# clock net's pin stub beside a supply rail on M1 or M2, and passes did not clear them. The nets that are
+# not routed again lose their rule, which sign-off's routing check does not read.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts $file "$cleared nets not routed again lose their non-default rule"
+
+# The router can stop on a pin without an access point (DRT-1231) on a net that it was not asked to route,
+# next to a new cell. That net loses its wires as well, and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {
+    detailed_route -output_drc $build/reports/hold_drc.rpt -drc_report_iter_step 1 \
+      -droute_end_iter $route(passes) -verbose 1
+  } message]} break
+  if {$attempt >= $hold(route_attempts) || ![regexp {No access point for (\S+)/(\S+)} $message -> inst_name pin_name]} {
+    error "detailed route of the hold repair: $message"
+  }
+  set inst [$block findInst $inst_name]
+  set net [[$inst findITerm $pin_name] getNet]
+  puts $file "route $attempt: no access point for $inst_name/$pin_name, net [$net getName] routed again"
+  flush $file
+  global_route -start_incremental
+  destroy_wires [list $net]
+  global_route -end_incremental
+}
+set handle [open $build/reports/hold_drc.rpt]
+set left [regexp -all -line {^violation type} [read $handle]]
+close $handle
+puts $file "detailed routing violations left: $left"
+finish $file
