@@ -1,7 +1,7 @@
 Hornblende-BGE integration notes
 ================================
 
-The engine ``bge_engine`` is delivered as one hardened block of 352.89 um square, with 16 copies of the hardened tile ``bge_tile`` and six SRAM macros inside it. The chip places 96 engines. This page gives what chip integration needs beyond the ports and registers of the Hornblende-BGE interface. The engine is not signed off: its sign-off in the run record Release 1.0 ends in SIGNOFF OPEN, and its open items are listed under Known limits.
+The engine ``bge_engine`` is delivered as one hardened block of 352.89 um square, with 16 copies of the hardened tile ``bge_tile`` and six SRAM macros inside it. The chip places 96 engines. This page gives what chip integration needs beyond the ports and registers of the Hornblende-BGE interface. The engine is signed off: its sign-off in the run record Release 1.0 ends in SIGNOFF PASS. What stays open beside it (the timing views' accuracy) is listed under Known limits.
 
 Deliverables
 ------------
@@ -178,10 +178,9 @@ Known limits
 =========================  ======================================================================  =====================
 item                       figure                                                                  source
 =========================  ======================================================================  =====================
-engine hold at FF          -11.6 ps on 16 of 13,861 endpoints: an operand input into a buffer      Release 1.0
-                           macro, the scan input of a read-back entry register and tile outputs
-                           of row 3 into the data-gradient registers
-tile views against flat    over 10 ps on 6,630 (SS), 2,471 (TT) and 837 (FF) of 10,464 slacks,     Release 1.0
+engine hold at FF          +5.5 ps in sign-off and +0.2 ps in flat timing across the tiles: a      Release 1.0
+                           chip that times the engine flat has no hold margin left at FF
+tile views against flat    over 10 ps on 6,633 (SS), 2,473 (TT) and 841 (FF) of 10,464 slacks,     Release 1.0
                            worst 73.6 ps on a drain output's hold at SS: one table value cannot
                            hold both the early and the late arrival
 engine views against       outputs up to 23.8 ps optimistic at SS (16.7 at TT, 13.0 at FF),        Timing models

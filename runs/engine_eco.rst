@@ -88,3 +88,37 @@ It lists the hold misses left. In the release run at commit 4eb9779 (build/bge_e
      -4.4 ps buffers.buffer[1].gradient_macro.macro/wd_in[43], from op_data[43]
 
 Slowing the west region's launching leaves also took setup at SS from -9.7 to +22.9 ps. The tile clock pins closed at FF (17.4 ps apart against 20 ps). Hold at FF stayed at -10.4 ps on the stage's timing and -11.6 ps in sign-off, on 16 endpoints: the scan input of one read-back entry register, tile outputs of row 3 into the data-gradient registers and one operand input into a buffer macro. Each needs delay in its data path, which a threshold-voltage swap no longer gives with setup met; hold buffers need a detailed route on the routed database, which did not fit in a run (above).
+
+Hold buffers on the routed database
+-----------------------------------
+
+The misses that the threshold-voltage repair leaves need delay in their data paths. A stage of its own (``flow/bge_engine/hold.tcl``, ``make engine-hold``, database ``6_hold.odb``) now puts hold buffers on the routed engine and routes their nets, at eight threads.
+
+Why the earlier route swept the whole engine. A trial on this machine's routed tile (outside the flow, four threads) put 14 delay cells in front of flop data pins, legalised them with every other cell locked, removed the wires of the 28 nets at them and ran the detailed router with every net's guides kept:
+
+==========================================================  ===============  ===============  ==========
+route                                                       after pass 0     after pass 1     time
+==========================================================  ===============  ===============  ==========
+every net keeps its non-default rule                        158 markers      135 markers      stopped
+nets that are not routed again lose their non-default rule  19 markers       0 markers        15 min
+==========================================================  ===============  ===============  ==========
+
+Every marker of the first route was a Metal Spacing marker on M1 or M2 between a clock net that carries the tree's non-default rule and a supply rail: the router held the old pin stubs of those nets to the rule's wider spacing, which the first route had not asked of them, and did not clear them pass after pass. Sign-off's routing check holds such nets to the LEF's spacing. The stage therefore takes the rule off the nets that it does not route again; it still catches a stop on DRT-1231, removes the wires of that pin's net as well and routes again (three attempts at most), which this run did not need.
+
+The stage reads the same extracted parasitics as the threshold-voltage repair (it changed no wire), repairs hold at SS, TT and FF to a margin of 6 ps with buffers and delay cells only, legalises the new cells with every other cell locked, removes the wires of the nets at them and routes. The repair stage before it now reads the parasitics before the SDC as well as after, since the port budgets count from the registers' clock arrivals when the SDC is read: without them it had read the operand input into the buffer macro at -4.4 ps where sign-off read -11.6 ps; with them it reads -8.3 ps.
+
+On this machine's clean build of commit 3af1c22 (build/bge_engine/reports/hold.txt, excerpt):
+
+.. code-block:: text
+
+   before: slow setup 22.9 hold 16.7, typical setup 212.9 hold 3.9, fast setup 297.9 hold -10.4, 0 slew misses
+   15 hold misses (at most 50 listed):
+     -10.4 ps bank.reader.entry_data[0][337]$_SDFFE_PN0N_/SI, from skew.grad_tag_chain[14][3]$_SDFF_PN0_/QN
+     -9.0 ps buffers.buffer[1].gradient_macro.macro/wd_in[43], from op_data[43]
+     -5.2 ps dgrad.column[3].stage[0][5]$_SDFF_PP0_/D, from row[3].column[1].tile/psum_south_data[53]
+   52 cells added, 0 resized or moved, 104 nets routed again
+   repaired, new nets unextracted: slow setup 22.9 hold 20.1, typical setup 212.9 hold 11.9, fast setup 297.9 hold 6.0, 0 slew misses
+   36 nets not routed again lose their non-default rule
+   detailed routing violations left: 0
+
+The 52 cells are all HB4xp67 (RVT). The detailed route found pin access in 2 minutes and left 75 markers after its first pass (19 minutes), 7 after the second (18 minutes), 1 after the third and none after the fourth: 38 minutes in all. Sign-off's timing of the result (the run at commit 3af1c22, stopped after its slack check, which failed only on the pending row that no longer had a miss under it): hold +20.1 ps at SS, +11.9 ps at TT and +5.5 ps at FF in both modes; the worst hold path at FF in func mode now runs between two data-gradient registers (``dgrad.column[5].stage[0][44]`` to ``[31]``). The full sign-off of the next commit is in Release 1.0.

@@ -34,6 +34,9 @@ engine-signoff-2      bge_engine  sign-off      +1.7      0         -12.1      0
 engine-eco-vt         bge_engine  repair        +1.7      0         -7.5       -         0      4,563       Engine repair on the routed database
 release-first-tile    bge_tile    sign-off      +30.2     0         +12.3      0         0      2,627       Release 1.0
 release-first-engine  bge_engine  sign-off      +5.7      0         -10.7      0         0      4,562       Release 1.0
+release-2-tile        bge_tile    sign-off      +30.2     0         +12.3      0         0      2,627       Release 1.0
+release-2-engine      bge_engine  sign-off      +22.9     0         -11.6      0         0      4,552       Release 1.0
+engine-hold           bge_engine  repair        +22.9     0         +6.0       -         0      -           Engine repair on the routed database
 release-tile          bge_tile    sign-off      +30.2     0         +12.3      0         0      2,627       Release 1.0
-release-engine        bge_engine  sign-off      +22.9     0         -11.6      0         0      4,552       Release 1.0
+release-engine        bge_engine  sign-off      +23.4     0         +5.5       0         0      4,558       Release 1.0
 ====================  ==========  ============  ========  ========  =========  ========  =====  ==========  ===============================
