@@ -127,7 +127,7 @@ level      run                   verdict
 tile       ``--record``          SIGNOFF PASS, 27 checks passed
 tile       ``--release``         SIGNOFF PASS, 28 checks passed
 engine     ``--record``          SIGNOFF PASS, 29 checks passed
-engine     ``--release``         not ended at this commit
+engine     ``--release``         SIGNOFF PASS, 30 checks passed (the record check compared 18 figures)
 =========  ====================  ======================================================================
 
 The verdict lines are kept as runs/bge_tile_signoff.txt, runs/bge_tile_signoff_release.txt, runs/bge_engine_signoff.txt and runs/bge_engine_signoff_release.txt.

@@ -8,7 +8,7 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 
 ## Targets and results
 
-**Release 1.0: both levels give SIGNOFF PASS.** The tile passes, also under the release bars; the engine passes with `--record` (29 checks); its `--release` run had not ended at this commit. Two own targets stay open in [signoff/pending](signoff/pending): the tile views against flat timing, and the engine's hand-off Liberty against its own timing. Figures below come from the release run, a build of commit 3af1c22 on a newly set-up machine from an empty build folder (see Release 1.0), unless the row names another run.
+**Release 1.0: both levels give SIGNOFF PASS.** The tile passes, also under the release bars; the engine passes with `--record` (29 checks) and under the release bars (30 checks). Two own targets stay open in [signoff/pending](signoff/pending): the tile views against flat timing, and the engine's hand-off Liberty against its own timing. Figures below come from the release run, a build of commit 3af1c22 on a newly set-up machine from an empty build folder (see Release 1.0), unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -55,7 +55,7 @@ Release 1.0 is the commit that completes the table below. Its build inputs are t
 | level | `signoff run --record` | `signoff run --release` |
 |---|---|---|
 | tile | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
-| engine | SIGNOFF PASS, 29 checks | not ended at this commit |
+| engine | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (the record check compared 18 figures) |
 
 Open in this release; each miss stands in signoff/pending with its best figure:
 
