@@ -10,7 +10,7 @@ own_check = timeout $(OWN_CHECK_TIMEOUT) $(2) > $(OWN_CHECK_LOGS)/$(1).log 2>&1 
 	else \
 		echo "fail $(1): $${verdict:-exit status $$status}, see $(OWN_CHECK_LOGS)/$(1).log"; \
 	fi;
-OWN_CHECK_COUNT := 12
+OWN_CHECK_COUNT := 14
 
 # Two lanes side by side: the flat sessions, which take most of the time, and the rest. A lane that
 # stops early leaves checks without a line, and the count then fails.
@@ -23,6 +23,8 @@ own-checks:
 	  $(call own_check,hold_buffers.tile,checks/hold_buffers.tcl --level bge_tile) \
 	  $(call own_check,hold_buffers.engine,checks/hold_buffers.tcl --level bge_engine) \
 	  $(call own_check,clock_tree.tile,checks/clock_tree.tcl --level bge_tile) \
+	  $(call own_check,clock_tree.tile.SS,checks/clock_tree.tcl --level bge_tile --corner SS) \
+	  $(call own_check,clock_tree.tile.FF,checks/clock_tree.tcl --level bge_tile --corner FF) \
 	  $(call own_check,clock_tree.engine,checks/clock_tree.tcl --level bge_engine) \
 	  $(call own_check,clock_tree.engine.SS,checks/clock_tree.tcl --level bge_engine --corner SS) \
 	  $(call own_check,clock_tree.engine.FF,checks/clock_tree.tcl --level bge_engine --corner FF) \

@@ -255,7 +255,7 @@ proc read_flat_mode {sdc} {
 }
 
 # One sta process for each session, as sign-off keeps one corner and one mode to a session.
-# Two run at a time on two threads each.
+# Two run at a time on two threads each, unless --parallel says otherwise.
 proc run_sessions {script sessions {timeout 3600}} {
   set folder build/checks/$::check_name
   file mkdir $folder
@@ -263,7 +263,7 @@ proc run_sessions {script sessions {timeout 3600}} {
   set logs {}
   foreach session $sessions {
     lassign $session name arguments
-    while {$::sessions_running >= 2} {
+    while {$::sessions_running >= [option parallel 2]} {
       vwait ::sessions_running
     }
     set log $folder/$name.log

@@ -2,6 +2,7 @@
 # \
 exec env CHECK_ARGS="$*" sta -no_init -no_splash -exit "$0"
 set check_name model_vs_flat
+package require math::statistics
 source [file join [file dirname [info script]] common.tcl]
 
 set limit 10.0
@@ -87,7 +88,7 @@ proc read_table {file} {
   return $table
 }
 
-# setup and hold difference of every pin timed in both views, worst first
+# setup and hold difference of every pin timed in both views, worst first, with the signed difference last
 proc compare {model flat} {
   set rows {}
   dict for {pin slacks} $flat {
@@ -97,10 +98,26 @@ proc compare {model flat} {
       set b [lindex $slacks $index]
       if {$a eq "-" && $b eq "-"} continue
       set difference [expr {$a eq "-" || $b eq "-" ? 1e9 : abs($a - $b)}]
-      lappend rows [list $pin $side $a $b $difference]
+      set signed [expr {$a eq "-" || $b eq "-" ? 0 : $a - $b}]
+      lappend rows [list $pin $side $a $b $difference $signed]
     }
   }
   lsort -decreasing -real -index 4 $rows
+}
+
+# the worst path's slack through a pin, as a path session printed it
+proc path_slack {text view pin side} {
+  set found {}
+  foreach line [split $text \n] {
+    set words [split [string trim $line]]
+    if {[llength $words] == 6 && [lrange $words 0 4] eq [list path slack $view $pin $side]} {
+      lappend found [lindex $words 5]
+    }
+  }
+  if {![llength $found]} {
+    return ""
+  }
+  tcl::mathfunc::min {*}$found
 }
 
 # one session, with the tiles as their Liberty views or as their netlists
@@ -125,12 +142,35 @@ if {[flag session]} {
     }
     read_flat_mode constraints/bge_engine_$mode.sdc
 
+    # Slacks are tabulated with clock reconvergence pessimism removal off. With it on, the views' session keeps
+    # one required time per clock tag at a register, taken from the path with the most common clock (the
+    # register's own loop), and a tile output's arrival shares that tag, so its pin slack took a credit that no
+    # path through the pin gets. With it off, a pin's slack is that of the worst path through it, in both views.
+    sta::set_crpr_enabled 0
+
     # path through one pin, once the tables are compared
     set pin [option pin ""]
     if {$pin ne ""} {
-      puts "$view path through $pin:"
-      report_checks -path_delay [option side max] -through [get_pins $pin] -format full_clock_expanded -digits 1
+      set side [option side max]
+      foreach end [find_timing_paths -through [get_pins $pin] -path_delay $side -group_path_count 1] {
+        puts [format "path slack %s %s %s %.2f" $view $pin $side [get_property $end slack]]
+      }
+      sta::set_crpr_enabled 1
+      puts "$view path through $pin, clock reconvergence pessimism removed:"
+      report_checks -path_delay $side -through [get_pins $pin] -format full_clock_expanded -digits 1
       exit 0
+    }
+
+    # paths that leave a tile and return to it, whose common clock inside the tile only flat timing credits
+    if {$view eq "model"} {
+      set loops 0
+      foreach tile [tile_instances] {
+        set clock [get_pins -quiet [get_full_name $tile]/clk]
+        set inputs [get_pins -quiet -of_objects $tile -filter "direction == input"]
+        if {$clock eq "" || ![llength $inputs]} continue
+        incr loops [llength [find_timing_paths -from $clock -to $inputs -path_delay min_max -group_path_count 1]]
+      }
+      puts "paths from a tile back into the same tile: $loops"
     }
 
     set channel [open $table.part w]
@@ -155,9 +195,13 @@ if {[flag session]} {
     if {$view eq "flat" && [file exists $other]} {
       lassign [lindex [compare [read_table $other] [read_table $table]] 0] pin side
       if {$pin ne ""} {
-        puts "flat path through $pin:"
-        report_checks -path_delay [expr {$side eq "setup" ? "max" : "min"}] -through [get_pins $pin] \
-          -format full_clock_expanded -digits 1
+        set side [expr {$side eq "setup" ? "max" : "min"}]
+        foreach end [find_timing_paths -through [get_pins $pin] -path_delay $side -group_path_count 1] {
+          puts [format "path slack flat %s %s %.2f" $pin $side [get_property $end slack]]
+        }
+        sta::set_crpr_enabled 1
+        puts "flat path through $pin, clock reconvergence pessimism removed:"
+        report_checks -path_delay $side -through [get_pins $pin] -format full_clock_expanded -digits 1
       }
     }
   }
@@ -166,7 +210,7 @@ if {[flag session]} {
 
 # models first, then the flat sessions that compare against them
 set corners [option corners {SS TT FF}]
-set modes [option modes func]
+set modes [option modes {func shift}]
 foreach corner $corners {
   require_files {*}[flat_files $corner] [tile_view $corner]
 }
@@ -183,6 +227,8 @@ foreach view {model flat} {
 
 set failures {}
 set paths {}
+set worst_rows {}
+puts [format "%-12s %8s %6s %9s %9s  %s" session compared over "median" "worst" "worst at (model, flat)"]
 foreach corner $corners {
   foreach mode $modes {
     set name $mode.$corner
@@ -193,23 +239,30 @@ foreach corner $corners {
     }
     lassign [lindex $rows 0] pin side model flat difference
     set over 0
+    set signed {}
     foreach row $rows {
       if {[lindex $row 4] > $limit} {
         incr over
       }
+      if {[lindex $row 4] < 1e9} {
+        lappend signed [lindex $row 5]
+      }
     }
     set worst [expr {$difference >= 1e9 ? "untimed in one view" : [format "%.1f ps" $difference]}]
-    puts [format "%-9s %5d slacks compared, %4d over %.0f ps, worst %s at %s %s (model %s, flat %s)" \
-      $name [llength $rows] $over $limit $worst $pin $side $model $flat]
+    set median [expr {[llength $signed] ? [::math::statistics::median $signed] : 0}]
+    puts [format "%-12s %8d %6d %+7.1f ps %9s  %s %s (%s, %s)" $name [llength $rows] $over $median $worst \
+      $pin $side $model $flat]
     if {$over} {
       lappend failures "$over slacks of $name differ by more than $limit ps, worst $pin $side"
-      set arguments [list --corner $corner --mode $mode --pin $pin --side [expr {$side eq "setup" ? "max" : "min"}]]
-      lappend paths [list $name.model.path [concat $arguments --view model]]
     }
+    dict set worst_rows $name [lindex $rows 0]
+    set arguments [list --corner $corner --mode $mode --pin $pin --side [expr {$side eq "setup" ? "max" : "min"}]]
+    lappend paths [list $name.model.path [concat $arguments --view model]]
   }
 }
+puts "median: the views' slack less flat timing's, over the slacks timed in both"
 
-# paths through the pin of the worst difference, in both views
+# The worst pin of each session is timed again as paths through it, and its table entries must match.
 proc show_path {text} {
   set start [string first " path through " $text]
   if {$start >= 0} {
@@ -218,10 +271,23 @@ proc show_path {text} {
 }
 if {[llength $paths]} {
   dict for {name text} [run_sessions [info script] $paths] {
-    show_path $text
-    set channel [open $folder/[string map {.model.path .flat} $name].log]
-    show_path [read $channel]
+    set session [string map {.model.path ""} $name]
+    set channel [open $folder/$session.flat.log]
+    set flat_text [read $channel]
     close $channel
+    lassign [dict get $worst_rows $session] pin side model flat
+    set path_side [expr {$side eq "setup" ? "max" : "min"}]
+    foreach view {model flat} table [list $model $flat] output [list $text $flat_text] {
+      set value [path_slack $output $view $pin $path_side]
+      puts [format "%-12s %-5s %s %s: table %s, worst path %s" $session $view $pin $side $table \
+        [expr {$value eq "" ? "none" : $value}]]
+      if {$table eq "-" && $value eq ""} continue
+      if {$table eq "-" || $value eq "" || abs($table - $value) > 0.05} {
+        lappend failures "$session $view table gives $table at $pin $side, its worst path [expr {$value eq "" ? "none" : $value}]"
+      }
+    }
+    show_path $text
+    show_path $flat_text
   }
 }
 finish $failures
