@@ -61,14 +61,16 @@ HANDOFF_SPEF := $(addprefix $(HANDOFF_ENGINE)/bge_engine_,ss.spef tt.spef ff.spe
 $(HANDOFF_SPEF) &: $(HANDOFF_ENGINE_DB) flow/handoff/extract.tcl $(HANDOFF_ENGINE_SCRIPTS)
 	$(call handoff_step,extract,BLOCK=bge_engine HANDOFF=$(HANDOFF) $(handoff_openroad) flow/handoff/extract.tcl,$(HANDOFF_SPEF))
 
-$(HANDOFF_ENGINE)/bge_engine_%.lib: $(HANDOFF_ENGINE_DB) $(HANDOFF_ENGINE)/bge_engine_%.spef $(HANDOFF_TILE_VIEWS)/bge_tile_%.lib \
+# An early and a late view of each corner, read with -min and -max.
+$(HANDOFF_ENGINE)/bge_engine_%_late.lib $(HANDOFF_ENGINE)/bge_engine_%_early.lib: $(HANDOFF_ENGINE_DB) $(HANDOFF_ENGINE)/bge_engine_%.spef $(HANDOFF_TILE_VIEWS)/bge_tile_%.lib \
 		flow/handoff/model.tcl constraints/bge_engine_func.sdc $(HANDOFF_ENGINE_SCRIPTS)
 	$(call handoff_step,model_$*,BLOCK=bge_engine HANDOFF=$(HANDOFF) VIEW_CORNER=$$(echo $* | tr a-z A-Z) \
-		$(handoff_openroad) flow/handoff/model.tcl,$@)
+		$(handoff_openroad) flow/handoff/model.tcl,$(HANDOFF_ENGINE)/bge_engine_$*_late.lib $(HANDOFF_ENGINE)/bge_engine_$*_early.lib)
 
-# Each model timed as a black box against the routed engine, with its table in reports/model_CORNER.txt;
-# a port more than 10 ps off fails. The report stays when the check fails.
-$(HANDOFF_LOGS)/model_check_%.done: $(HANDOFF_ENGINE)/bge_engine_%.lib flow/handoff/model_check.tcl
+# Each corner's pair timed as a black box against the routed engine, with its table in reports/model_CORNER.txt;
+# a port more than 10 ps off, or optimistic, fails. The report stays when the check fails.
+$(HANDOFF_LOGS)/model_check_%.done: $(HANDOFF_ENGINE)/bge_engine_%_late.lib $(HANDOFF_ENGINE)/bge_engine_%_early.lib \
+		flow/handoff/model_check.tcl
 	$(call handoff_step,model_check_$*,BLOCK=bge_engine HANDOFF=$(HANDOFF) VIEW_CORNER=$$(echo $* | tr a-z A-Z) \
 		$(handoff_sta) flow/handoff/model_check.tcl,$(HANDOFF)/reports/model_$*.txt)
 	@touch $@
@@ -93,7 +95,8 @@ $(HANDOFF_LOGS)/check_layout.done: $(HANDOFF_ENGINE)/bge_engine.gds $(HANDOFF_TI
 
 HANDOFF_FILES := $(HANDOFF)/rtl/bge_engine.sv $(HANDOFF_TILE_WRITTEN) $(addprefix $(HANDOFF_TILE)/,bge_tile.gds bge_tile.lef bge_tile_ss.lib bge_tile_tt.lib bge_tile_ff.lib) \
 	$(HANDOFF_ENGINE_WRITTEN) $(HANDOFF_ENGINE)/bge_engine.gds $(HANDOFF_SPEF) \
-	$(addprefix $(HANDOFF_ENGINE)/,bge_engine_ss.lib bge_engine_tt.lib bge_engine_ff.lib bge_engine_func.sdc bge_engine_shift.sdc)
+	$(foreach corner,ss tt ff,$(HANDOFF_ENGINE)/bge_engine_$(corner)_late.lib $(HANDOFF_ENGINE)/bge_engine_$(corner)_early.lib) \
+	$(addprefix $(HANDOFF_ENGINE)/,bge_engine_func.sdc bge_engine_shift.sdc)
 
 # Every session loads the engine, so the steps run one at a time whatever -j says.
 .NOTPARALLEL: $(HANDOFF)/MANIFEST

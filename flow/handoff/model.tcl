@@ -31,10 +31,17 @@ proc finite {value} {
   expr {[string is double -strict $value] && abs($value) < 1e6}
 }
 
+# Each slack is the worst path's from an input or to an output. A port's slack property can pair its
+# arrival with the required time of another path under the same clock tag.
 proc port_slacks {port} {
-  lmap side {max_rise max_fall min_rise min_fall} {
-    set value [get_property $port slack_$side]
-    expr {[finite $value] ? [format %.2f $value] : "-"}
+  set from [expr {[get_property $port direction] eq "input"}]
+  lmap {side transition} {max rise max fall min rise min fall} {
+    set slacks {}
+    foreach end [find_timing_paths [expr {$from ? "-${transition}_from" : "-${transition}_to"}] $port \
+        -path_delay $side -group_path_count 1] {
+      lappend slacks [get_property $end slack]
+    }
+    expr {[llength $slacks] ? [format %.2f [tcl::mathfunc::min {*}$slacks]] : "-"}
   }
 }
 
@@ -179,9 +186,8 @@ if {[llength $combinational]} {
   error "a path from an input reaches [get_full_name [[lindex $combinational 0] pin]], and a view has no rule for it"
 }
 
-# The top derates each clock-to-output arc, so every table is moved to the value from which the top's late
-# and early derates give equal errors against the latest and earliest arrivals, at the load of the port's
-# budget. One table holds one value for both, and the error that remains goes to the comparison.
+# The top derates each clock-to-output arc, so the late view's tables are moved to the latest arrival over
+# the late derate, and the early view's to the earliest over the early derate, at the load of the port's budget.
 set derate_late [dict get $derates late]
 set derate_early [dict get $derates early]
 set arrivals {}
@@ -200,26 +206,26 @@ foreach domain $clocks {
     }
   }
 }
-set tables {}
-set spread {}
+set tables {late {} early {}}
 foreach port [all_outputs] {
   set port_name [get_name $port]
+  set timed_port 0
   foreach domain $clocks {
     foreach transition {rise fall} {
       if {![dict exists $arrivals [list $port_name $domain $transition max]]} continue
-      set late [dict get $arrivals [list $port_name $domain $transition max]]
+      set late [expr {[dict get $arrivals [list $port_name $domain $transition max]] / $derate_late}]
       if {[dict exists $arrivals [list $port_name $domain $transition min]]} {
-        set early [dict get $arrivals [list $port_name $domain $transition min]]
-        set value [expr {($late + $early) / ($derate_late + $derate_early)}]
+        set early [expr {[dict get $arrivals [list $port_name $domain $transition min]] / $derate_early}]
       } else {
-        set value [expr {$late / $derate_late}]
-        lappend notes [list $port_name hold "no hold path from $domain, $transition arc set from the latest arrival"]
+        set early $late
+        lappend notes [list $port_name hold "no hold path from $domain, $transition arc of the early view set from the latest arrival"]
       }
-      dict set tables [list $port_name $domain $transition] $value
-      keep spread max [list $port_name $transition] [expr {$late - $derate_late * $value}]
+      dict set tables late [list $port_name $domain $transition] $late
+      dict set tables early [list $port_name $domain $transition] $early
+      set timed_port 1
     }
   }
-  if {![dict exists $spread $port_name]} {
+  if {!$timed_port} {
     lappend notes [list $port_name setup "no path from any clock"]
   }
 }
@@ -308,102 +314,105 @@ proc constraint_group {domain type values} {
 }
 
 set handle [open $work/${block_name}_$name.raw.lib]
-set library [read $handle]
+set raw [read $handle]
 close $handle
 
-# each pin group in turn, bus bits included
-set result {}
-set position 0
-set patched 0
-set timed {}
-set replaced {}
-set pin_pattern {\n    pin\("([^"]+)"\) \{}
-set timing_pattern {\n      timing\(\) \{.*?\n      \}}
-while {[regexp -start $position -indices $pin_pattern $library whole pin_range]} {
-  set start [lindex $whole 0]
-  set end [string first "\n    \}" $library [lindex $whole 1]]
-  set pin [string range $library {*}$pin_range]
-  set group [string range $library $start [expr {$end - 1}]]
-  append result [string range $library $position [expr {$start - 1}]]
-  foreach timing [regexp -all -inline $timing_pattern $group] {
-    set related ""
-    regexp {timing_type : ([a-z_]+);} $timing -> type
-    regexp {related_pin : "([^"]+)";} $timing -> related
-    if {$type in {setup_rising hold_rising}} {
-      set group [string map [list $timing ""] $group]
-      dict set replaced [list $pin $type $related] 1
-      continue
+# an early and a late view, each with the constraints of both checks
+foreach kind {early late} {
+  set library [regsub {library \(\S+\)} $raw "library (${block_name}_${name}_$kind)"]
+
+  # each pin group in turn, bus bits included
+  set result {}
+  set position 0
+  set patched 0
+  set timed {}
+  set replaced {}
+  set pin_pattern {\n    pin\("([^"]+)"\) \{}
+  set timing_pattern {\n      timing\(\) \{.*?\n      \}}
+  while {[regexp -start $position -indices $pin_pattern $library whole pin_range]} {
+    set start [lindex $whole 0]
+    set end [string first "\n    \}" $library [lindex $whole 1]]
+    set pin [string range $library {*}$pin_range]
+    set group [string range $library $start [expr {$end - 1}]]
+    append result [string range $library $position [expr {$start - 1}]]
+    foreach timing [regexp -all -inline $timing_pattern $group] {
+      set related ""
+      regexp {timing_type : ([a-z_]+);} $timing -> type
+      regexp {related_pin : "([^"]+)";} $timing -> related
+      if {$type in {setup_rising hold_rising}} {
+        set group [string map [list $timing ""] $group]
+        dict set replaced [list $pin $type $related] 1
+        continue
+      }
+      if {$type eq "rising_edge"} {
+        if {![dict exists $tables $kind [list $pin $related rise]] || ![dict exists $tables $kind [list $pin $related fall]]} {
+          error "$pin has a clock arc from $related, but no path of its own from it"
+        }
+        # The top adds the pin's own capacitance to the port's load, and the table is read at the sum.
+        if {![regexp {\n      capacitance : ([0-9.]+);} $group -> load]} {
+          error "$pin has no capacitance"
+        }
+        set load [expr {$load + ([dict exists $loads $pin] ? [dict get $loads $pin] : 0)}]
+        set new [shift_table $timing cell_rise [dict get $tables $kind [list $pin $related rise]] $load]
+        set new [shift_table $new cell_fall [dict get $tables $kind [list $pin $related fall]] $load]
+        dict set timed $pin $related 1
+      } elseif {$type in {min_clock_tree_path max_clock_tree_path}} {
+        set side [string range $type 0 2]
+        set new $timing
+        foreach transition {rise fall} {
+          set new [set_values $new cell_$transition [dict get $insertion [list $pin $side $transition]]]
+        }
+      } else {
+        error "$pin: no rule for a $type arc"
+      }
+      set group [string map [list $timing $new] $group]
+      incr patched
     }
-    if {$type eq "rising_edge"} {
-      if {![dict exists $tables [list $pin $related rise]] || ![dict exists $tables [list $pin $related fall]]} {
-        error "$pin has a clock arc from $related, but no path of its own from it"
-      }
-      # The top adds the pin's own capacitance to the port's load, and the table is read at the sum.
-      if {![regexp {\n      capacitance : ([0-9.]+);} $group -> load]} {
-        error "$pin has no capacitance"
-      }
-      set load [expr {$load + ([dict exists $loads $pin] ? [dict get $loads $pin] : 0)}]
-      set new [shift_table $timing cell_rise [dict get $tables [list $pin $related rise]] $load]
-      set new [shift_table $new cell_fall [dict get $tables [list $pin $related fall]] $load]
-      dict set timed $pin $related 1
-    } elseif {$type in {min_clock_tree_path max_clock_tree_path}} {
-      set side [string range $type 0 2]
-      set new $timing
-      foreach transition {rise fall} {
-        set new [set_values $new cell_$transition [dict get $insertion [list $pin $side $transition]]]
-      }
-    } else {
-      error "$pin: no rule for a $type arc"
-    }
-    set group [string map [list $timing $new] $group]
-    incr patched
-  }
-  foreach domain $clocks {
-    foreach {check type} {setup setup_rising hold hold_rising} {
-      set values {}
-      foreach transition {rise fall} {
-        if {[dict exists $constraints [list $pin $domain $check $transition]]} {
-          dict set values $transition [dict get $constraints [list $pin $domain $check $transition]]
+    foreach domain $clocks {
+      foreach {check type} {setup setup_rising hold hold_rising} {
+        set values {}
+        foreach transition {rise fall} {
+          if {[dict exists $constraints [list $pin $domain $check $transition]]} {
+            dict set values $transition [dict get $constraints [list $pin $domain $check $transition]]
+          }
+        }
+        if {[dict size $values]} {
+          append group [constraint_group $domain $type $values]
+          dict unset replaced [list $pin $type $domain]
+          dict set timed $pin $domain 1
+          incr patched
         }
       }
-      if {[dict size $values]} {
-        append group [constraint_group $domain $type $values]
-        dict unset replaced [list $pin $type $domain]
-        dict set timed $pin $domain 1
-        incr patched
-      }
+    }
+    append result $group
+    set position $end
+  }
+  append result [string range $library $position end]
+
+  dict for {key -} [expr {$kind eq "late" ? $replaced : {}}] {
+    lassign $key pin type domain
+    lappend notes [list $pin [string map {_rising ""} $type] "write_timing_model's constraint against $domain left out, the constraints time no such path"]
+  }
+
+  # every arc found on the layout must have reached the view
+  foreach key [concat [dict keys $constraints] [dict keys [dict get $tables $kind]]] {
+    lassign $key pin domain
+    if {![dict exists $timed $pin $domain]} {
+      error "$pin is timed against $domain, but the view has no pin group or arc for it"
     }
   }
-  append result $group
-  set position $end
-}
-append result [string range $library $position end]
 
-dict for {key -} $replaced {
-  lassign $key pin type domain
-  lappend notes [list $pin [string map {_rising ""} $type] "write_timing_model's constraint against $domain left out, the constraints time no such path"]
+  set file $out/${block_name}_${name}_$kind.lib
+  set handle [open $file.part w]
+  puts -nonewline $handle $result
+  close $handle
+  file rename -force $file.part $file
 }
 
-# every arc found on the layout must have reached the view
-foreach key [concat [dict keys $constraints] [dict keys $tables]] {
-  lassign $key pin domain
-  if {![dict exists $timed $pin $domain]} {
-    error "$pin is timed against $domain, but the view has no pin group or arc for it"
-  }
-}
-
-set handle [open $out/${block_name}_$name.lib.part w]
-puts -nonewline $handle $result
-close $handle
-file rename -force $out/${block_name}_$name.lib.part $out/${block_name}_$name.lib
-
-# Flat slacks, the error left by one table value and the untimed sides go to the comparison.
+# flat slacks and the untimed sides, for the comparison
 set handle [open $work/flat.txt w]
 dict for {port values} $flat {
-  set errors [lmap transition {rise fall} {
-    expr {[dict exists $spread $port $transition] ? [format %.2f [dict get $spread $port $transition]] : "-"}
-  }]
-  puts $handle [list $port {*}$values $errors]
+  puts $handle [list $port {*}$values]
 }
 close $handle
 set handle [open $work/notes.txt w]

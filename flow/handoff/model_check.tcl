@@ -1,13 +1,15 @@
 set block_name $::env(BLOCK)
 set name [string tolower $::env(VIEW_CORNER)]
 set work $::env(HANDOFF)/logs/model_$name
-set library $::env(HANDOFF)/engine/${block_name}_$name.lib
+set late $::env(HANDOFF)/engine/${block_name}_${name}_late.lib
+set early $::env(HANDOFF)/engine/${block_name}_${name}_early.lib
 set report $::env(HANDOFF)/reports/model_$name.txt
 set limit 10.0
+set optimism 0.1
 file mkdir [file dirname $report]
 file delete -force $report
 
-foreach file [list $library $work/top.v $work/black_box.sdc $work/flat.txt $work/notes.txt] {
+foreach file [list $late $early $work/top.v $work/black_box.sdc $work/flat.txt $work/notes.txt] {
   if {![file exists $file]} {
     error "$file is missing: run flow/handoff/model.tcl first"
   }
@@ -27,16 +29,19 @@ proc quietly {label body} {
 }
 
 # one engine as a black box, with the engine's own constraints
-quietly "reading $library" [list read_liberty $library]
+quietly "reading $late" [list read_liberty -max $late]
+quietly "reading $early" [list read_liberty -min $early]
 quietly "linking the engine's view" "read_verilog [list $work/top.v]; link_design ${block_name}_top"
 quietly "reading the black-box constraints" [list read_sdc $work/black_box.sdc]
 
+# the worst path's slack from an input or to an output, as in the model step
 proc slack {port side transition} {
-  set value [get_property $port slack_${side}_$transition]
-  if {![string is double -strict $value] || abs($value) > 1e6} {
-    return "-"
+  set option [expr {[get_property $port direction] eq "input" ? "-${transition}_from" : "-${transition}_to"}]
+  set slacks {}
+  foreach end [find_timing_paths $option $port -path_delay $side -group_path_count 1] {
+    lappend slacks [get_property $end slack]
   }
-  format %.2f $value
+  expr {[llength $slacks] ? [format %.2f [tcl::mathfunc::min {*}$slacks]] : "-"}
 }
 
 set channel [open $work/flat.txt]
@@ -46,10 +51,10 @@ set one_sided {}
 set listed {}
 foreach line [split [read $channel] \n] {
   if {[string trim $line] eq ""} continue
-  if {[llength $line] != 4 || [llength [lindex $line 2]] != 4 || [llength [lindex $line 3]] != 2} {
+  if {[llength $line] != 3 || [llength [lindex $line 2]] != 4} {
     error "$work/flat.txt: unparsed line: $line"
   }
-  lassign $line port direction slacks errors
+  lassign $line port direction slacks
   set object [get_ports -quiet $port]
   if {$object eq ""} {
     error "$port is no port of the black box"
@@ -57,7 +62,6 @@ foreach line [split [read $channel] \n] {
   dict set listed $port 1
   foreach check {setup setup hold hold} side {max max min min} transition {rise fall rise fall} flat $slacks {
     set model [slack $object $side $transition]
-    set error [lindex $errors [expr {$transition eq "rise" ? 0 : 1}]]
     if {$flat eq "-" && $model eq "-"} {
       dict set untimed [list $port $check] 1
       continue
@@ -66,7 +70,7 @@ foreach line [split [read $channel] \n] {
       lappend one_sided [list $port "$check $transition" $flat $model]
       continue
     }
-    lappend rows [list $port $direction $check $transition $flat $model [expr {$model - $flat}] $error]
+    lappend rows [list $port $direction $check $transition $flat $model [expr {$model - $flat}]]
   }
 }
 close $channel
@@ -90,7 +94,7 @@ proc median {values} {
 }
 
 if {![llength $rows]} {
-  error "$work/flat.txt and [file tail $library] have no timed port in common"
+  error "$work/flat.txt and the views have no timed port in common"
 }
 
 # each port and check by its transition of largest difference
@@ -102,12 +106,14 @@ foreach row $rows {
   }
 }
 
-set text "Black-box timing of [file tail $library] against the routed engine at [string toupper $name]\n\n"
-append text "A difference is a port's slack with the view as a black box, under the engine's own constraints with\n"
+set text "Black-box timing of [file tail $late] and [file tail $early] against the routed engine at [string toupper $name]\n\n"
+append text "A difference is a port's slack with the views as a black box, under the engine's own constraints with\n"
 append text "their budgets moved to the clock pins, less its slack in the detailed timing of the routed engine, for a\n"
 append text "rising and a falling port in turn. The larger of the two counts. The limit is $limit ps either way. Clock\n"
 append text "ports carry the slack of every path that their clock launches and are left out. The detailed timing is\n"
-append text "taken from $work/flat.txt, written by flow/handoff/model.tcl in the session that wrote the view.\n\n"
+append text "taken from $work/flat.txt, written by flow/handoff/model.tcl in the session that wrote the views. Each\n"
+append text "slack is the worst path's, from an input or to an output. A port beyond $optimism ps in the positive\n"
+append text "direction is optimistic.\n\n"
 append text [format "%-14s %8s %6s %10s %11s %10s  %s\n" ports compared over optimistic "median (ps)" "worst (ps)" "worst at"]
 set failures {}
 foreach {label direction check} {inputs input setup inputs input hold outputs output setup outputs output hold all * *} {
@@ -116,7 +122,7 @@ foreach {label direction check} {inputs input setup inputs input hold outputs ou
   }]
   set magnitudes [lmap row $selected { expr {abs([lindex $row 6])} }]
   set over [lsort -unique [lmap row $selected { expr {abs([lindex $row 6]) > $limit ? [lindex $row 0] : [continue]} }]]
-  set optimistic [lsort -unique [lmap row $selected { expr {[lindex $row 6] > $limit ? [lindex $row 0] : [continue]} }]]
+  set optimistic [lsort -unique [lmap row $selected { expr {[lindex $row 6] > $optimism ? [lindex $row 0] : [continue]} }]]
   set ports [lsort -unique [lmap row $selected { lindex $row 0 }]]
   set worst {}
   foreach row $selected {
@@ -131,29 +137,24 @@ foreach {label direction check} {inputs input setup inputs input hold outputs ou
   if {$label eq "all" && [llength $over]} {
     lappend failures "[llength $over] ports beyond $limit ps"
   }
+  if {$label eq "all" && [llength $optimistic]} {
+    lappend failures "[llength $optimistic] ports optimistic"
+  }
 }
-append text "\nA positive difference means that the view reports more slack than the routed engine, and \"optimistic\"\n"
-append text "counts the ports beyond the limit in that direction.\n"
+append text "\nA positive difference means that the views report more slack than the routed engine.\n"
 
-# ports beyond the limit, and why
+# ports beyond the limit or optimistic
 set beyond [lsort -real -decreasing -index end [lmap row $rows {
-  expr {abs([lindex $row 6]) > $limit ? [linsert $row end [expr {abs([lindex $row 6])}]] : [continue]}
+  set difference [lindex $row 6]
+  expr {abs($difference) > $limit || $difference > $optimism ? [linsert $row end [expr {abs($difference)}]] : [continue]}
 }]]
 if {[llength $beyond]} {
-  append text "\nPorts beyond the limit (ps):\n"
-  append text [format "%-18s %-11s %9s %9s %10s %9s  %s\n" port check flat view difference "one value" reason]
+  append text "\nPorts beyond the limit or optimistic (ps):\n"
+  append text [format "%-18s %-11s %9s %9s %10s\n" port check flat view difference]
   foreach row $beyond {
-    lassign $row port direction check transition flat model difference error
-    set reason "not explained"
-    if {$error ne "-" && abs($error) > $limit && abs(abs($difference) - abs($error)) <= 1.0} {
-      set reason "one table value for early and late"
-    }
-    append text [format "%-18s %-11s %9.2f %9.2f %+10.2f %9s  %s\n" $port "$check $transition" $flat $model $difference \
-      $error $reason]
+    lassign $row port direction check transition flat model difference
+    append text [format "%-18s %-11s %9.2f %9.2f %+10.2f\n" $port "$check $transition" $flat $model $difference]
   }
-  append text "\nThe one-value column gives the least error that a clock-to-output table can leave at the port's budget load.\n"
-  append text "The engine's own earliest and latest arrivals at such a port lie further apart than the top's derates\n"
-  append text "spread one value, so the view is optimistic by that amount in both setup and hold.\n"
 }
 
 if {[llength $one_sided]} {
@@ -187,5 +188,5 @@ close $channel
 file rename -force $report.part $report
 puts $text
 if {[llength $failures]} {
-  error "[file tail $library] against the routed engine: [join $failures {, }], see $report"
+  error "[file tail $late] and [file tail $early] against the routed engine: [join $failures {, }], see $report"
 }
