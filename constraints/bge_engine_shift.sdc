@@ -13,6 +13,14 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
 
+# A tile's earliest output arrival lies 4 to 7% before its latest even without derates, more than one table
+# value can hold under the pair above, so its views' clock-to-output tables are fitted to this early derate on
+# its cell. A flat netlist has no such cell and leaves the derate out.
+set tile_cells [get_lib_cells -quiet */bge_tile]
+if {[llength $tile_cells]} {
+  set_timing_derate -early -cell_delay 0.88 $tile_cells
+}
+
 # Every scan flop takes its scan input in shift.
 set_case_analysis 1 [get_ports scan_en]
 

@@ -34,28 +34,59 @@ set data_inputs [all_inputs -no_clocks]
 set_input_delay 0 -clock clk $data_inputs
 set_clock_uncertainty -setup 0 [get_clocks clk]
 set_clock_uncertainty -hold 0 [get_clocks clk]
+
+# A port's slack property can take the clock reconvergence credit of a register's own loop, which no path
+# from the port shares, so the slacks are read with that removal off.
+sta::set_crpr_enabled 0
+
+# Weak top drivers on long nets reach a tile pin with up to 260 ps of slew, which slows the first cells
+# inside by up to 50 ps, so each constraint is a table over the pin's transition.
+set transitions {5 10 20 40 80 160 320}
 set constraints {}
-foreach port $data_inputs {
-  set values {}
-  foreach side {max_rise max_fall min_rise min_fall} {
-    set slack [get_property $port slack_$side]
-    if {![string is double -strict $slack] || abs($slack) > 1e6} {
-      lappend values ""
-    } elseif {[string match max* $side]} {
-      lappend values [expr {$period - $slack}]
-    } else {
-      lappend values [expr {-$slack}]
+foreach transition $transitions {
+  set_input_transition $transition $data_inputs
+  foreach port $data_inputs {
+    set values [expr {[dict exists $constraints [get_full_name $port]] ? [dict get $constraints [get_full_name $port]] : {{} {} {} {}}}]
+    set index 0
+    foreach side {max_rise max_fall min_rise min_fall} {
+      set slack [get_property $port slack_$side]
+      if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        set value ""
+      } elseif {[string match max* $side]} {
+        set value [expr {$period - $slack}]
+      } else {
+        set value [expr {-$slack}]
+      }
+      lset values $index [linsert [lindex $values $index] end $value]
+      incr index
     }
+    dict set constraints [get_full_name $port] $values
   }
-  dict set constraints [get_full_name $port] $values
 }
+set_input_transition 15 $data_inputs
 
 # The top derates each clock-to-output arc, so the arcs carry nominal delays, read with the derates off from
-# the slack against an output delay of 0 at the tables' lightest load. Even so the earliest arrival lies about
-# 6% before the latest on the same path, and one table holds only one value: each table is moved to the value
-# that the top's derates turn into equal errors on both sides, and outputs whose error exceeds 5 ps are listed.
+# the slack against an output delay of 0 at the tables' lightest load. The earliest arrival lies 4 to 7%
+# before the latest on the same path, more than the top's derates spread one value, so the engine's SDC gives
+# the tile's cell an early derate of its own, below every arc's early-to-late ratio. Each table is then set
+# where the late derate and that early derate leave equal errors, later than the latest arrival and earlier
+# than the earliest, and outputs whose error exceeds 5 ps are listed.
 set derate_late 1.05
 set derate_early 0.95
+set tile_early {}
+foreach sdc {constraints/bge_engine_func.sdc constraints/bge_engine_shift.sdc} {
+  set handle [open $sdc]
+  set matches [regexp -all -inline -line {^\s*set_timing_derate -early -cell_delay ([0-9.]+) \$tile_cells$} [read $handle]]
+  close $handle
+  if {[llength $matches] != 2} {
+    error "$sdc sets no single early derate on the tile's cell"
+  }
+  lappend tile_early [lindex $matches 1]
+}
+if {[llength [lsort -unique $tile_early]] != 1} {
+  error "the engine's modes give the tile's cell different early derates: $tile_early"
+}
+set tile_early [lindex $tile_early 0]
 unset_timing_derate
 set light 1.44
 set_load $light [all_outputs]
@@ -80,8 +111,13 @@ foreach port [all_outputs] {
       lappend table ""
       continue
     }
-    lappend table [expr {($derate_late * $late + $derate_early * $early) / 2}]
-    set error [expr {$derate_late * $derate_early * ($late - $early) / 2}]
+    if {$derate_early * $early < $tile_early * $late} {
+      error [format "%s %s: early-to-late ratio %.4f is below the tile's early derate %s" [get_full_name $port] \
+        $transition [expr {$derate_early * $early / $late}] $tile_early]
+    }
+    set value [expr {($derate_late * $late + $derate_early * $early) / ($derate_late + $tile_early)}]
+    lappend table $value
+    set error [expr {$derate_late * ($value - $late)}]
     if {$error > 5} {
       lappend spread [format "%s %s %.1f" [get_full_name $port] $transition $error]
     }
@@ -101,6 +137,16 @@ foreach register [all_registers -edge_triggered -clock_pins] {
 }
 set insertion_max [tcl::mathfunc::max {*}[dict get $insertion max_rise]]
 set insertion_min [tcl::mathfunc::min {*}[dict get $insertion min_rise]]
+
+# a constraint group's scalar made a table over the pin's transition
+proc set_constraint {text keyword values} {
+  set numbers [join [lmap value $values { format %.5f $value }] ", "]
+  set pattern [string map [list KEY $keyword] {KEY\(scalar\) \{(\s*)values\("[^"]*"\)}]
+  if {![regsub $pattern $text "$keyword\(constraint_transition\) \{\\1index_1\(\"[join $::transitions {, }]\"\);\\1values\(\"$numbers\"\)" text]} {
+    error "no scalar $keyword"
+  }
+  return $text
+}
 
 # one value of a group, after its keyword
 proc set_values {text keyword value} {
@@ -125,6 +171,13 @@ set handle [open $raw]
 set library [read $handle]
 close $handle
 set index [regexp -inline {index_1\("([0-9.]+),} $library]
+set template "  lu_table_template(constraint_transition) \{\n    variable_1 : constrained_pin_transition;\n"
+append template "    index_1(\"[join $transitions {, }]\");\n  \}\n"
+set first [string first "  lu_table_template(" $library]
+if {$first < 0} {
+  error "the raw view has no table template"
+}
+set library "[string range $library 0 $first-1]$template[string range $library $first end]"
 if {[lindex $index 1] != $light} {
   error "the first load of the arc tables is [lindex $index 1], not $light"
 }
@@ -152,10 +205,10 @@ while {[regexp -start $position -indices $pin_pattern $library whole pin_range]}
       lassign [dict get $constraints $pin] setup_rise setup_fall hold_rise hold_fall
       set rise [expr {$type eq "setup_rising" ? $setup_rise : $hold_rise}]
       set fall [expr {$type eq "setup_rising" ? $setup_fall : $hold_fall}]
-      if {$rise eq "" || $fall eq ""} {
+      if {"" in [concat $rise $fall]} {
         error "$pin has a $type constraint, but no path of its own"
       }
-      set new [set_values [set_values $new rise_constraint $rise] fall_constraint $fall]
+      set new [set_constraint [set_constraint $new rise_constraint $rise] fall_constraint $fall]
     } elseif {$type eq "rising_edge"} {
       lassign [dict get $arrivals $pin] rise fall
       if {$rise eq "" || $fall eq ""} {
@@ -185,7 +238,8 @@ close $handle
 set file [open $build/reports/views_$name.txt w]
 puts $file [format "%d arcs and constraints of write_timing_model replaced" $patched]
 puts $file [format "clock insertion %.1f to %.1f ps, nominal, clock pin slew %s ps" $insertion_min $insertion_max $clock_slew]
-puts $file "outputs whose table is more than 5 ps off the earliest or latest arrival (ps):"
+puts $file "early derate of the tile's cell at the top $tile_early"
+puts $file "outputs whose table is more than 5 ps off the earliest and latest arrival (ps):"
 puts $file [join $spread \n]
 close $file
 puts [exec head -n 3 $build/reports/views_$name.txt]
