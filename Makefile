@@ -26,16 +26,19 @@ ci-tile:
 # stages of one block
 ifdef BLOCK
 export BLOCK
-BUILD := build/$(BLOCK)
+# BLOCK_BUILD puts a trial run in a folder of its own.
+BLOCK_BUILD ?= build/$(BLOCK)
+export BLOCK_BUILD
+BUILD := $(BLOCK_BUILD)
 COMMON := flow/library.tcl flow/$(BLOCK)/setup.tcl
 
 INPUTS_synth := flow/synth.tcl
 INPUTS_floorplan := flow/floorplan.tcl flow/$(BLOCK)/pins.tcl
 INPUTS_scan := flow/scan.tcl
-INPUTS_place := flow/global_place.tcl flow/place.tcl constraints/$(BLOCK)_func.sdc
-INPUTS_cts := flow/cts.tcl flow/$(BLOCK)/clock.tcl flow/cts_repair.tcl constraints/$(BLOCK)_func.sdc
-INPUTS_route := flow/global_route.tcl flow/route.tcl constraints/$(BLOCK)_func.sdc
-INPUTS_final := flow/final.tcl flow/stream.py flow/check_floorplan.tcl constraints/$(BLOCK)_func.sdc
+INPUTS_place := flow/global_place.tcl flow/place.tcl flow/stages.tcl constraints/$(BLOCK)_func.sdc
+INPUTS_cts := flow/cts.tcl flow/$(BLOCK)/clock.tcl flow/cts_repair.tcl flow/stages.tcl constraints/$(BLOCK)_func.sdc
+INPUTS_route := flow/global_route.tcl flow/route.tcl flow/stages.tcl constraints/$(BLOCK)_func.sdc
+INPUTS_final := flow/final.tcl flow/stages.tcl flow/stream.py flow/check_floorplan.tcl constraints/$(BLOCK)_func.sdc
 INPUTS_views := flow/abstract.tcl flow/band_check.py flow/views.tcl constraints/$(BLOCK)_func.sdc
 
 stage = @mkdir -p $(BUILD)/logs $(BUILD)/reports; echo "$(BLOCK): $(1)"; \

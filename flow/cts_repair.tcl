@@ -1,9 +1,8 @@
 source flow/library.tcl
+source flow/stages.tcl
 open_stage 5_tree $cts(corners)
-source [kit_path setRC.tcl]
-set_wire_rc -clock -layer $cts(layer)
-set_routing_layers -signal $place(layers) -clock $cts(route_layers)
-set_dont_use $place(dont_use)
+read_macro_views $cts(corners)
+tree_session
 
 # Port budgets count from the mean arrival at the registers once the tree is built.
 estimate_parasitics -placement
@@ -13,21 +12,12 @@ estimate_parasitics -placement
 
 # repair against the tree, at both corners
 repair_timing -setup -setup_margin $cts(setup_margin)
-repair_timing -hold -hold_margin $cts(hold_margin)
-detailed_placement
-optimize_mirroring
-set violations [check_placement -verbose]
-if {$violations ne "" && $violations != 0} {
-  error "check_placement found $violations violations"
-}
-global_connect
+repair_hold $cts(hold_margin)
+legalize
 
 # report
 estimate_parasitics -placement
 require_constrained
-report_summary cts.txt
-report_cells cts.txt
-report_clock cts_clock.txt
-puts [exec cat $build/reports/cts.txt $build/reports/cts_clock.txt]
+report_stage cts -clock
 
 save_stage 5_cts

@@ -1,5 +1,6 @@
 source flow/library.tcl
-read_db $build/6_route.odb
+source flow/stages.tcl
+read_db $build/$final(routed).odb
 
 # fill and supplies
 # The placer fills each gap in the implant of its neighbours, so every flavour in the database
@@ -25,6 +26,7 @@ write_verilog $build/final.v
 
 # timing on extracted parasitics at each corner
 read_libraries $cts(corners)
+read_macro_views $cts(corners)
 set ::clock_tree_built 1
 source [kit_path setRC.tcl]
 extract_parasitics -ext_model_file [kit_path rcx_patterns.rules]
@@ -42,11 +44,14 @@ foreach name $corners {
   read_spef -corner $name $build/final.spef
 }
 require_constrained
-report_summary final.txt
-report_cells final.txt
-report_clock final_clock.txt
-puts [exec cat $build/reports/final.txt $build/reports/final_clock.txt]
+report_stage final -clock
 
-# picture of the routed tile
+# picture of the routed block
 set ::env(QT_QPA_PLATFORM) offscreen
-save_image -width 280 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/reports/route.png
+if {[info exists kit(macros)]} {
+  # the engine's without the supply mesh above M7
+  save_picture $build/reports/route.png -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    {*}[hidden_layers {M8 M9 V7 V8}]
+} else {
+  save_image -width 280 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/reports/route.png
+}

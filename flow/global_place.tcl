@@ -1,9 +1,8 @@
 source flow/library.tcl
+source flow/stages.tcl
 open_stage 3_scan
-read_constraints
-source [kit_path setRC.tcl]
-set_routing_layers -signal $place(layers) -clock $place(layers)
-set_dont_use $synth(dont_use)
+read_macro_views
+placement_session $place(global_dont_use)
 
 # port buffers
 buffer_ports

@@ -1,14 +1,7 @@
 source flow/library.tcl
+source flow/stages.tcl
 open_stage 5_cts $cts(corners)
-set ::clock_tree_built 1
-read_constraints
-source [kit_path setRC.tcl]
-set_wire_rc -clock -layer $cts(layer)
-set_routing_layers -signal $route(layers) -clock $cts(route_layers)
-foreach {layer adjustment} $route(adjustments) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_dont_use $place(dont_use)
+routing_session
 
 # global route, which stops on overflow
 global_route -congestion_iterations $route(congestion_iterations) -verbose \
@@ -17,23 +10,5 @@ global_route -congestion_iterations $route(congestion_iterations) -verbose \
 # repair on routed parasitics
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $route(setup_margin)
-repair_timing -hold -hold_margin $route(hold_margin)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
-global_connect
-
-# report
-estimate_parasitics -global_routing
-report_summary global_route.txt
-report_cells global_route.txt
-puts [exec cat $build/reports/global_route.txt]
-
-save_stage 6_global_route
-
-# Detailed routing starts only with setup nearly met.
-set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$slack < -$route(setup_limit)} {
-  error "worst setup slack [format %.1f $slack] ps at global route, detailed routing not started"
-}
+repair_routed
+save_global_route

@@ -48,8 +48,14 @@ set route(hold_margin) 10
 set route(tile_load_hold_uncertainty) 25
 set route(setup_limit) 20
 set route(repair_rounds) 3
-set route(iterations) 64
+# The router fixes its last few markers slowly or not at all: at the engine, three M4 spacing markers
+# beside the memories stood from the fifth pass to the sixteenth, at half a minute a pass. It stops
+# after these passes. Routing a few nets again costs as much as the whole first pass, since the router
+# then takes every net afresh (seen on the tile: 52 markers and the full pass time after five nets'
+# wires were removed), so what is left goes on to sign-off, whose routing check judges it.
 set route(passes) 20
+set route(markers_left) 1
 
 # fill
+set final(routed) 6_hold
 set final(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,12 +1,9 @@
 source flow/library.tcl
-source flow/bge_engine/views.tcl
+source flow/stages.tcl
 open_stage 4_place
 read_macro_libraries
 read_constraints
-source [kit_path setRC.tcl]
-set_wire_rc -clock -layer $cts(layer)
-set_routing_layers -signal $place(layers) -clock $cts(route_layers)
-set_dont_use $place(dont_use)
+tree_session
 set block [ord::get_db_block]
 set db [ord::get_db]
 

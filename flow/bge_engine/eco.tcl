@@ -1,38 +1,13 @@
 source flow/library.tcl
 source flow/bge_engine/views.tcl
-set corners {slow SS typical TT fast FF}
-open_stage 6_route $corners
-read_macro_corners $corners
-set ::clock_tree_built 1
-source [kit_path setRC.tcl]
+source flow/bge_engine/routed.tcl
+open_routed 6_route
 set block [ord::get_db_block]
 
-# The repair swaps threshold voltages only, which keeps every wire. Hold buffers would need a detailed
-# route, and on this database each such route swept the whole engine twice (about 80 minutes) and then
-# stopped on a pin without an access point (DRT-1231) on a net that it had not been asked to route.
-# Flat timing reads hold at FF 5.6 ps worse than the tile views.
+# The repair swaps threshold voltages only, which keeps every wire. Flat timing reads hold at FF 5.6 ps
+# worse than the tile views.
 set eco(hold_target) 8
 set eco(paths) 2000
-
-# The port budgets take their reference from the registers' clock arrivals when the SDC is read, so the
-# parasitics go in first (without them this stage read the operand input into a buffer macro 7 ps better
-# than sign-off), and again after the SDC for the port loads that it sets.
-foreach name [dict keys $corners] {
-  read_spef -corner $name $build/eco_before.spef
-}
-read_constraints
-foreach name [dict keys $corners] {
-  read_spef -corner $name $build/eco_before.spef
-}
-
-proc report_slacks {file label} {
-  set line "$label:"
-  foreach corner {slow typical fast} {
-    append line [format " %s setup %.1f hold %.1f," $corner [sta::worst_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min]]
-  }
-  puts $file [format "%s %d slew misses" $line [sta::max_slew_violation_count]]
-}
 
 proc twin {inst vt} {
   set name [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] _ASAP7_75t_[vt_tag $vt]]
@@ -299,12 +274,7 @@ foreach {- pin} $pins {
 }
 
 report_slacks $file after
-set misses [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0]
-puts $file "[llength $misses] hold misses left (at most 50 listed):"
-foreach path $misses {
-  puts $file [format "  %.1f ps %s, from %s" [get_property $path slack] \
-    [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
-}
+list_misses $file "hold misses left"
 close $file
 puts [exec cat $build/reports/eco.txt]
 save_stage 6_eco

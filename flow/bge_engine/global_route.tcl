@@ -1,16 +1,8 @@
 source flow/library.tcl
-source flow/bge_engine/views.tcl
+source flow/stages.tcl
 open_stage 5_cts $cts(corners)
-read_macro_corners $cts(corners)
-set ::clock_tree_built 1
-read_constraints
-source [kit_path setRC.tcl]
-set_wire_rc -clock -layer $cts(layer)
-set_routing_layers -signal $route(layers) -clock $cts(route_layers)
-foreach {layer adjustment} $route(adjustments) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_dont_use $place(dont_use)
+read_macro_views $cts(corners)
+routing_session
 
 # global route, which stops on overflow
 global_route -congestion_iterations $route(congestion_iterations) -verbose \
@@ -47,13 +39,7 @@ set_clock_uncertainty -setup $setup_uncertainty $tile_load_clocks
 set_clock_uncertainty -hold $route(tile_load_hold_uncertainty) $tile_load_clocks
 
 for {set round 1} {1} {incr round} {
-  repair_timing -setup -setup_margin $route(setup_margin)
-  unset_dont_use $cts(hold_cells)
-  repair_timing -hold -hold_margin $route(hold_margin)
-  set_dont_use $cts(hold_cells)
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+  repair_routed
   estimate_parasitics -global_routing
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -62,18 +48,4 @@ for {set round 1} {1} {incr round} {
 }
 unset_clock_uncertainty -setup $tile_load_clocks
 unset_clock_uncertainty -hold $tile_load_clocks
-global_connect
-
-# report
-estimate_parasitics -global_routing
-report_summary global_route.txt
-report_cells global_route.txt
-puts [exec cat $build/reports/global_route.txt]
-
-save_stage 6_global_route
-
-# Detailed routing starts only with setup nearly met.
-set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$slack < -$route(setup_limit)} {
-  error "worst setup slack [format %.1f $slack] ps at global route, detailed routing not started"
-}
+save_global_route

@@ -1,50 +1,19 @@
 source flow/library.tcl
-source flow/bge_engine/views.tcl
-set corners {slow SS typical TT fast FF}
-open_stage 6_eco $corners
-read_macro_corners $corners
-set ::clock_tree_built 1
-source [kit_path setRC.tcl]
+source flow/stages.tcl
+source flow/bge_engine/routed.tcl
+open_routed 6_eco
 set_routing_layers -signal $route(layers) -clock $cts(route_layers)
 set_dont_use $place(dont_use)
 set block [ord::get_db_block]
 
 # Hold buffers on the routed engine, for what the threshold-voltage repair leaves: paths that need delay in
 # their data path. The threshold-voltage repair changed no wire, so the parasitics that it read still hold.
-# The margin stands for the extraction of sign-off and for flat timing across the tiles, which read hold at
-# FF within 1.2 ps of each other in the release run at commit 4eb9779, and the repair stage read the
-# operand input into a buffer macro 3.3 ps better than sign-off there.
+# The margin is what flat timing across the tiles keeps. In the release run of commit 3af1c22 this stage
+# left FF hold at +6.0 ps and flat timing read +0.2 ps, all of it on one tile output whose view was 5.8 ps
+# optimistic; the views fitted to the tile's early derate read that path within 0.1 ps of flat timing.
 set hold(margin) 6
 # detailed routes of the touched nets; each further one takes the nets of pins without an access point
 set hold(route_attempts) 3
-
-foreach name [dict keys $corners] {
-  read_spef -corner $name $build/eco_before.spef
-}
-read_constraints
-foreach name [dict keys $corners] {
-  read_spef -corner $name $build/eco_before.spef
-}
-
-proc report_slacks {file label} {
-  set line "$label:"
-  foreach corner {slow typical fast} {
-    append line [format " %s setup %.1f hold %.1f," $corner [sta::worst_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min]]
-  }
-  puts $file [format "%s %d slew misses" $line [sta::max_slew_violation_count]]
-  flush $file
-}
-
-proc list_misses {file} {
-  set misses [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0]
-  puts $file "[llength $misses] hold misses (at most 50 listed):"
-  foreach path $misses {
-    puts $file [format "  %.1f ps %s, from %s" [get_property $path slack] \
-      [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
-  }
-  flush $file
-}
 
 proc finish {file} {
   close $file
@@ -53,13 +22,14 @@ proc finish {file} {
 }
 
 set file [open $build/reports/hold.txt w]
+file delete $build/reports/hold_nets.txt
 report_slacks $file before
 if {[sta::worst_slack -min] >= $hold(margin)} {
   puts $file "no change"
   finish $file
   return
 }
-list_misses $file
+list_misses $file "hold misses"
 
 # Hold repair inserts buffers and delay cells only; setup stays met at every corner.
 set before {}
@@ -67,10 +37,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
-unset_dont_use $cts(hold_cells)
-repair_timing -hold -hold_margin $hold(margin) -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_vt_swap \
-  -skip_crit_vt_swap
-set_dont_use $cts(hold_cells)
+repair_hold $hold(margin) -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_vt_swap -skip_crit_vt_swap
 
 # Legalisation moves only the cells that repair added or resized: the others are locked around it.
 set locked {}
@@ -126,15 +93,16 @@ flush $file
 # The router holds a wire of a net with a non-default rule to that rule's spacing even where the wire was
 # routed before and meets the LEF's: on a trial on the routed tile, every marker of such a route was a
 # clock net's pin stub beside a supply rail on M1 or M2, and passes did not clear them. The nets that are
-# not routed again lose their rule, which sign-off's routing check does not read.
-set cleared 0
+# not routed again lose their rule for the route only, and the check that follows it looks for new wires
+# closer to them than the rule allows.
+set rules {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched [$net getName]]} {
+    dict set rules $net [$net getNonDefaultRule]
     $net setNonDefaultRule NULL
-    incr cleared
   }
 }
-puts $file "$cleared nets not routed again lose their non-default rule"
+puts $file "[dict size $rules] nets not routed again lose their non-default rule for the route"
 
 # The router can stop on a pin without an access point (DRT-1231) on a net that it was not asked to route,
 # next to a new cell. That net loses its wires as well, and the route runs again.
@@ -149,13 +117,21 @@ for {set attempt 1} {1} {incr attempt} {
   set inst [$block findInst $inst_name]
   set net [[$inst findITerm $pin_name] getNet]
   puts $file "route $attempt: no access point for $inst_name/$pin_name, net [$net getName] routed again"
+  dict set touched [$net getName] $net
   flush $file
   global_route -start_incremental
   destroy_wires [list $net]
   global_route -end_incremental
 }
-set handle [open $build/reports/hold_drc.rpt]
-set left [regexp -all -line {^violation type} [read $handle]]
+puts $file "detailed routing violations left: [drc_markers $build/reports/hold_drc.rpt]"
+
+dict for {net rule} $rules {
+  $net setNonDefaultRule $rule
+}
+puts $file "[dict size $rules] nets get their non-default rule back"
+
+# nets routed again, for the check
+set handle [open $build/reports/hold_nets.txt w]
+puts $handle [join [lsort [dict keys $touched]] \n]
 close $handle
-puts $file "detailed routing violations left: $left"
 finish $file

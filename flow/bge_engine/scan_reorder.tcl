@@ -1,17 +1,9 @@
 source flow/library.tcl
-source flow/bge_engine/views.tcl
+source flow/stages.tcl
 open_stage 5_tree
 read_macro_libraries
-source [kit_path setRC.tcl]
-set_wire_rc -clock -layer $cts(layer)
-set_routing_layers -signal $place(layers) -clock $cts(route_layers)
-set_dont_use $place(dont_use)
+tree_session
 set block [ord::get_db_block]
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 
 proc distance {from to} {
   expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
@@ -208,8 +200,7 @@ if {![dict size $chains]} {
 }
 
 # Each chain walks the clock tree above its own flops, from its scan input towards its scan output buffer.
-set file [open $build/reports/scan_chains.txt w]
-puts $file [format "%-12s %-12s %8s %-10s %s" input output length inverted last]
+set file [open_chain_report]
 foreach chain [lsort -integer [dict keys $chains]] {
   lassign [dict get $chains $chain] input_net flops end port
   array unset children
@@ -249,16 +240,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
     error "chain $chain: the walk reached [llength $::order] of [llength $flops] flops"
   }
 
-  # A chain that ends on the first stage of a synchronizer would load it with the scan output.
-  set order $::order
-  set last [llength $order]
-  while {$last > 0 && [matches_any $scan(not_last) [[lindex $order $last-1] getName]]} {
-    incr last -1
-  }
-  if {$last == 0} {
-    error "every flop of chain $chain is a synchronizer's first stage"
-  }
-  set order [concat [lreplace $order $last-1 $last-1] [list [lindex $order $last-1]]]
+  set order [synchronizer_off_end $chain $::order]
   puts "chain $chain before: [hop_summary $flops]"
   puts "chain $chain after:  [hop_summary $order]"
 
@@ -278,8 +260,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
   $pin disconnect
   $pin connect $net
 
-  puts $file [format "%-12s %-12s %8d %-10s %s" $scan(inputs)\[$chain\] $scan(outputs)\[$chain\] [llength $order] \
-    [expr {[llength $order] % 2 ? "yes" : "no"}] [[lindex $order end] getName]]
+  report_chain $file $scan(inputs)\[$chain\] $scan(outputs)\[$chain\] $order
 }
 close $file
 puts [exec cat $build/reports/scan_chains.txt]

@@ -1,3 +1,8 @@
+# A trial run names its own build folder.
+if {[info exists ::env(BLOCK_BUILD)]} {
+  set build $::env(BLOCK_BUILD)
+}
+
 # design
 set design(name) bge_engine
 set design(clock) clk
@@ -72,6 +77,7 @@ set place(density) 0.55
 set place(layers) M2-M7
 set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQNx3* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 set place(setup_margin) 40
+set place(global_dont_use) $place(dont_use)
 
 # The later stages read their settings from a file of their own, so that a change there reruns only them.
 source flow/bge_engine/backend.tcl

@@ -1,3 +1,8 @@
+# A trial run names its own build folder.
+if {[info exists ::env(BLOCK_BUILD)]} {
+  set build $::env(BLOCK_BUILD)
+}
+
 # design
 set design(name) bge_tile
 set design(rtl) {rtl/bge_pkg.sv rtl/clock_gate.sv rtl/fp8_multiplier.sv rtl/fp32_adder.sv
@@ -49,6 +54,7 @@ set scan(strip) 1.08
 
 # placement
 set place(density) 0.70
+set place(global_dont_use) $synth(dont_use)
 set place(layers) M2-M6
 set place(scan_buffer) BUFx2_ASAP7_75t_L
 # Repair may swap to SLVT and resize the scan flops, which synthesis keeps out.
@@ -74,7 +80,9 @@ set route(congestion_iterations) 50
 set route(setup_margin) 10
 set route(hold_margin) 10
 set route(setup_limit) 10
-set route(iterations) 64
+set route(passes) 64
+set route(markers_left) 0
 
 # fill
+set final(routed) 6_route
 set final(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
