@@ -39,4 +39,5 @@ release-2-engine      bge_engine  sign-off      +22.9     0         -11.6      0
 engine-hold           bge_engine  repair        +22.9     0         +6.0       -         0      -           Engine repair on the routed database
 release-tile          bge_tile    sign-off      +30.2     0         +12.3      0         0      2,627       Release 1.0
 release-engine        bge_engine  sign-off      +23.4     0         +5.5       0         0      4,558       Release 1.0
+mutants-third         both        function      -         -         -          -         -      -           Third mutation run
 ====================  ==========  ============  ========  ========  =========  ========  =====  ==========  ===============================

@@ -65,6 +65,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+# The clock-gate watch binds into the ICG cells, which the design's bench may not reach, so it runs
+# as a bench of its own. A release counts only the design's bench.
+[[extra_bench]]
+top = "bge_engine_tb"
+files = ["tb/bge_engine_tb.sv", "tests/clock_gates/clock_gate_watch.sv"]
+plusargs = ["+test=latency"]
+
 # bump feed points, written by flow/bge_engine/pdn.tcl (build/bge_engine/bumps.toml)
 [power]
 sources.VDD = [

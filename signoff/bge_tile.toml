@@ -44,3 +44,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# The clock-gate watch binds into the ICG cells, which the design's bench may not reach, so it runs
+# as a bench of its own. A release counts only the design's bench.
+[[extra_bench]]
+top = "bge_engine_tb"
+files = [
+  "rtl/bf16_rounder.sv",
+  "rtl/synchronizer.sv",
+  "rtl/sram_256x64.sv",
+  "rtl/sram_256x128.sv",
+  "rtl/operand_buffers.sv",
+  "rtl/gradient_skew.sv",
+  "rtl/pass_sequencer.sv",
+  "rtl/dgrad_output.sv",
+  "rtl/drain_collector.sv",
+  "rtl/bank_update.sv",
+  "rtl/readback.sv",
+  "rtl/weight_bank.sv",
+  "rtl/ring_node.sv",
+  "rtl/bge_engine.sv",
+  "tb/bge_engine_tb.sv",
+  "tests/clock_gates/clock_gate_watch.sv"
+]
+plusargs = ["+test=latency"]
