@@ -207,5 +207,5 @@ The reference model (``model/``) is bit-exact and follows the order of additions
 RTL freeze
 ----------
 
-The RTL is frozen as of commit a14861a, which added the reset register beside each tile. The frozen RTL and scripts stay as they are so that ``make`` rebuilds the frozen database. A later change to the design's function is made as an ECO, with any RTL or test change as a patch in ``eco/``, and the frozen RTL plus these patches are the golden source of the ECO. ``make`` applies the patches to a copy in ``build/``, the layout takes the change as a scripted ECO on the routed database, and the sign-off equivalence check compares the ECO'd layout with the patched RTL. The hand-off carries the patched RTL beside the netlist, so the netlist never differs from its RTL source. The die outlines at the specified utilization are 68.032 um square for the tile and 352.89 um square for the engine.
+The RTL is frozen as of commit a14861a, which added the reset register beside each tile. ``rtl/`` is the golden source, and the frozen scripts stay as they are so that ``make`` rebuilds the frozen database. A later change to the design's function is made in ``rtl/`` with its reason in the commit, the layout takes it as a scripted ECO on the routed database, and the sign-off equivalence check compares the result with ``rtl/``. The hand-off carries the RTL beside the netlist, so the netlist never differs from its RTL source. The die outlines at the specified utilization are 68.032 um square for the tile and 352.89 um square for the engine.
 
