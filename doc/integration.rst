@@ -1,7 +1,7 @@
 Hornblende-BGE integration notes
 ================================
 
-The engine ``bge_engine`` is delivered as one hardened block of 352.89 um square, with 16 copies of the hardened tile ``bge_tile`` and six SRAM macros inside it. The chip places 96 engines. This page gives what chip integration needs beyond the ports and registers of the Hornblende-BGE interface. The engine is signed off: its sign-off in the run record Release 1.0 ends in SIGNOFF PASS. What stays open beside it (the timing views' accuracy) is listed under Known limits.
+The engine ``bge_engine`` is delivered as one hardened block of 352.89 um square, with 16 copies of the hardened tile ``bge_tile`` and six SRAM macros inside it. The chip places 96 engines. This page gives what chip integration needs beyond the ports and registers of the Hornblende-BGE interface. The engine is signed off: its sign-off in the run record Release 1.0 ends in SIGNOFF PASS. The views described here are those of release 1.1, whose run from a clean checkout had not reached the engine's sign-off when this page was written (run record Release 1.1). What stays open is listed under Known limits.
 
 Deliverables
 ------------
@@ -14,14 +14,14 @@ view                   file in ``build/handoff``                 corner or mode 
 RTL                    ``rtl/*.sv``                                              the sources of both netlists
 tile layout            ``tile/bge_tile.gds``                                     as merged into the engine
 tile abstract          ``tile/bge_tile.lef``                                     M1 to M5 covered, M6 bands free
-tile timing            ``tile/bge_tile_{ss,tt,ff}.lib``          SS, TT, FF      functional mode
+tile timing            ``tile/bge_tile_{ss,tt,ff}.lib``          SS, TT, FF      functional mode, see Timing models
 tile netlist           ``tile/bge_tile.v``                                       logic only
 tile layout netlist    ``tile/bge_tile_lvs.v``                                   supply pins, fill, taps and decaps
 tile pin order         ``tile/bge_tile_pin_order.txt``                           see Tile abutment and pin order
 tile scan chains       ``tile/bge_tile_scan_chains.txt``                         see Test
 engine layout          ``engine/bge_engine.gds``                                 tiles merged, fill in, memories empty
 engine abstract        ``engine/bge_engine.lef``                                 see Placement in the chip
-engine timing          ``engine/bge_engine_{ss,tt,ff}.lib``      SS, TT, FF      see Timing models
+engine timing          ``engine/bge_engine_*_{early,late}.lib``  SS, TT, FF      see Timing models
 engine parasitics      ``engine/bge_engine_{ss,tt,ff}.spef``     SS, TT, FF      top level, tiles as macros
 engine netlist         ``engine/bge_engine.v``                                   logic only, instantiates ``bge_tile``
 engine layout netlist  ``engine/bge_engine_lvs.v``                               supply pins, fill, taps and decaps
@@ -70,24 +70,28 @@ ports                                                  clock     direction  func
 ``scan_out[10]``                                       ring_clk  out        500 ps    4,000 ps
 =====================================================  ========  =========  ========  ========
 
-The shift budgets are 40% of the 10 ns period, and the reset pins keep their functional budget. On-chip variation is a derate of 5% on cells and nets, and of 10% on the memories. In functional mode ``scan_en`` is held at 0, and in shift mode at 1.
+The shift budgets are 40% of the 10 ns period, and the reset pins keep their functional budget. On-chip variation is a derate of 5% on cells and nets, and of 10% on the memories. The tiles' cell takes an early derate of 0.88, to which their views are fitted (see Timing models). In functional mode ``scan_en`` is held at 0, and in shift mode at 1.
 
 Timing models
 ~~~~~~~~~~~~~
 
-The engine's Liberty views start from ``write_timing_model`` on the routed engine, one corner in each session, with the tile's view of that corner, the memories' views and the extracted parasitics, and ``flow/handoff/model.tcl`` then replaces what that command gets wrong, as for the tile's views. Each input's setup and hold constraint comes from the port's own slack against the clock that captures it, with the derates on and no uncertainty. Each clock-to-output table is moved to the value that the chip's 5% derates turn into equal errors early and late, at the port's 10 fF load. The clock-tree arcs carry the nominal insertion of each clock, the tiles' own insertion included. The inputs have no driving cell in these views, and every arc counts from the ``clk`` or ``ring_clk`` pin. They are timed in functional mode, so ``scan_en`` has no setup arc, and ``rst_n`` and ``ring_rst_n`` have no hold arc.
+The tile's Liberty views start from ``write_timing_model`` on the routed tile, one corner in each session, and ``flow/views.tcl`` replaces what that command gets wrong. Each input's setup and hold constraint is a table over the pin's transition, from 5 to 320 ps, taken from the slack of the pin's own paths with the derates on and no uncertainty. Each clock-to-output table carries nominal delays, placed between the latest and the earliest arrival so that the late derate of 1.05 and the early derate of 0.88 on the tile's cell leave equal errors on the safe side. The engine's SDC sets that early derate, so a timer that reads the tile views must read that SDC or set the same derate on ``*/bge_tile``. The clock pin's views assume the slew of the engine's tree (50 ps at SS, 44 ps at TT, 42 ps at FF).
 
-``make handoff-model-check`` times each view as a black box under the engine's own constraints, with their budgets moved to the clock pins, and compares every port's slack with the detailed timing of the routed engine. It fails when a port differs by more than 10 ps. On the engine of the run record Release 1.0 the inputs agreed to 0.0 ps at every corner, which shows only that the constraints were written and moved correctly, since they come from the same paths. The outputs did not meet 10 ps:
+The engine's views start from ``write_timing_model`` on the routed engine, one corner in each session, with the tile's view of that corner, the memories' views and the extracted parasitics, and ``flow/handoff/model.tcl`` then replaces what that command gets wrong. Each corner has an early and a late view, to be read with ``read_liberty -min`` and ``-max`` (or the equivalent of another timer). Each input's setup and hold constraint comes from the port's worst path against the clock that captures it, with the derates on and no uncertainty, and is the same in both views. Each clock-to-output table of the late view is the latest arrival at the port's 10 fF load over the chip's late derate of 1.05, and each table of the early view the earliest arrival over the early derate of 0.95, so that the chip's 5% derates give back the engine's own arrivals. The clock-tree arcs carry the nominal insertion of each clock, the tiles' own insertion included. The inputs have no driving cell in these views, and every arc counts from the ``clk`` or ``ring_clk`` pin. They are timed in functional mode, so ``scan_en`` has no setup arc, and ``rst_n`` and ``ring_rst_n`` have no hold arc.
+
+``make handoff-model-check`` times each corner's pair as a black box under the engine's own constraints, with their budgets moved to the clock pins, and compares every port's worst-path slack with the detailed timing of the routed engine. It fails when a port differs by more than 10 ps, or reads more than 0.1 ps of slack more than the engine. The agreement shows that the values were written and moved correctly, since they come from the same paths; it does not test the engine's own timing.
+
+On the engine of the run record Release 1.0, with the model step and check of commit dcb6aa8 run on its database and its own constraints, the pairs agreed with the engine's own timing at every port:
 
 ======  ===============  ==============  ==============  ===============
-corner  ports compared   outputs median  worst output    over 10 ps
+corner  ports compared   over 10 ps      optimistic      worst (ps)
 ======  ===============  ==============  ==============  ===============
-SS      516              12.7 ps         23.8 ps         265
-TT      516              9.4 ps          16.7 ps         14
-FF      516              7.3 ps          13.0 ps         2
+SS      516              0               0               0.0
+TT      516              0               0               0.0
+FF      516              0               0               0.0
 ======  ===============  ==============  ==============  ===============
 
-Every output beyond the limit is optimistic in both setup and hold by the same amount: its earliest and latest arrivals lie further apart than the chip's derates can spread one table value (``wg_valid`` at TT: 16.7 ps). A chip that times the engine through these views should add that much uncertainty at the outputs, or read the detailed netlist and parasitics.
+The single view of each corner that Release 1.0 handed off was optimistic at every one of the 322 outputs, by up to 23.8 ps at SS (265 ports over 10 ps), 16.7 ps at TT (14) and 13.0 ps at FF (2), since one table value cannot carry both arrivals.
 
 The kit's extraction rules hold a single RC model, so the three parasitic files hold the same values under each corner's name, as in the final stage and in sign-off.
 
@@ -178,13 +182,15 @@ Known limits
 =========================  ======================================================================  =====================
 item                       figure                                                                  source
 =========================  ======================================================================  =====================
-engine hold at FF          +5.5 ps in sign-off and +0.2 ps in flat timing across the tiles: a      Release 1.0
-                           chip that times the engine flat has no hold margin left at FF
-tile views against flat    over 10 ps on 6,633 (SS), 2,473 (TT) and 841 (FF) of 10,464 slacks,     Release 1.0
-                           worst 73.6 ps on a drain output's hold at SS: one table value cannot
-                           hold both the early and the late arrival
-engine views against       outputs up to 23.8 ps optimistic at SS (16.7 at TT, 13.0 at FF),        Timing models
-detailed timing            inputs within 0.1 ps
+engine hold at FF          the release 1.0 engine reads +0.2 ps in flat timing across the tiles;   Release 1.0, Tile
+                           sign-off through the new tile views reads +0.1 ps on it (+5.5 ps        timing views
+                           through the old ones), so the engine of 1.0 keeps no hold margin at
+                           FF; the hold stage of 1.1 repairs to 6 ps through the new views
+tile views against flat    within 4.7 ps at SS, TT and FF on the release 1.0 engine (func mode);   Tile timing views
+                           not yet measured on an engine built with them
+engine views against       the early and late pairs agree with the engine's own timing at every    Timing models
+detailed timing            port of the release 1.0 engine; not yet run on an engine built with
+                           the new tile views
 hand-off SDC on a black    the budgets name internal register pins, so a timer that reads the      hand-off model check
 box                        engine as a black box must move them by the insertion (about 330 ps
                            at TT)

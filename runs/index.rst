@@ -40,4 +40,7 @@ engine-hold           bge_engine  repair        +22.9     0         +6.0       -
 release-tile          bge_tile    sign-off      +30.2     0         +12.3      0         0      2,627       Release 1.0
 release-engine        bge_engine  sign-off      +23.4     0         +5.5       0         0      4,558       Release 1.0
 mutants-third         both        function      -         -         -          -         -      -           Third mutation run
+views-release-1-0     bge_engine  sign-off      +23.4     0         +0.1       -         -      -           Tile timing views
+release-1-1-tile      bge_tile    sign-off      +30.2     0         +12.3      0         0      2,627       Release 1.1
+release-1-1-engine    bge_engine  final         +2.2      0         +6.4       0         0      4,573       Release 1.1
 ====================  ==========  ============  ========  ========  =========  ========  =====  ==========  ===============================

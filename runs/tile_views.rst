@@ -129,3 +129,5 @@ FF      0           -0.7 ps      4.0 ps          the same
 ======  ==========  ===========  ==============  ==========================================
 
 The views stay optimistic by at most 3.7 ps on hold (``psum_south_data`` at SS) and 1.1 ps at FF.
+
+Sign-off's slack check (``signoff run signoff/bge_engine.toml --only parasitics,slack,sdc``) on the same release 1.0 engine, with the new views and the engine SDCs of commit 590a275, passed its 36 items and its SDC check. Setup stayed +23.4 ps at SS, and hold at FF fell from +5.5 ps through the old views to +0.1 ps, against +0.2 ps in flat timing (+20.1 ps at SS and +11.9 ps at TT, as before). The old views had shown sign-off 5.4 ps of hold margin at FF that the engine does not have. The release 1.1 engine, built with the new views, repairs hold against them.

@@ -8,7 +8,7 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 
 ## Targets and results
 
-**Release 1.0: both levels give SIGNOFF PASS.** The tile passes, also under the release bars; the engine passes with `--record` (29 checks) and under the release bars (30 checks). Two own targets stay open in [signoff/pending](signoff/pending): the tile views against flat timing, and the engine's hand-off Liberty against its own timing. Figures below come from the release run, a build of commit 3af1c22 on a newly set-up machine from an empty build folder (see Release 1.0), unless the row names another run.
+**Release 1.0 (commit af496cf) gives SIGNOFF PASS at both levels. Release 1.1 is not signed off:** its run from a clean clone of commit 77657a2 gave SIGNOFF PASS for the tile (also under the release bars), and its engine failed sign-off's slew check on two nets at SS (323.5 ps against 320 ps) while its slack check passed (see Release 1.1). Figures below come from the release 1.0 run, a build of commit 3af1c22 on a newly set-up machine from an empty build folder, unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -19,7 +19,7 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 | mutants caught | 85% of 30, 70% of 20 in control | passes at both levels | release run |
 | tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; with `--release`, 28 | release run |
 | tile setup and hold | not negative | +30.2 ps at SS, +12.3 ps at FF | release run |
-| tile clock latency, pin to flop | at most 350 ps | 129 to 151 ps at TT, skew 21.7 ps | `checks/clock_tree.tcl`, release run |
+| tile clock latency, pin to flop | at most 350 ps | 178.6 to 207.3 ps at SS (skew 28.7 ps), 129.3 to 151.0 ps at TT (21.7 ps), 102.2 to 120.0 ps at FF (17.8 ps) | `checks/clock_tree.tcl`, release 1.1 run (the tile is byte-identical to release 1.0's) |
 | tile hold buffers | under 8% of cell area | 4.47% | `checks/hold_buffers.tcl`, release run |
 | engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release run |
 | engine setup | not negative at SS | +23.4 ps | release run |
@@ -28,7 +28,7 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 | engine slew, capacitance, fanout | Liberty and SDC limits | pass (the threshold-voltage repair swapped the one driver over the slew limit to LVT) | release run |
 | engine clock latency and skew | 595 ps to any flop, 100 ps skew, tile pins within 20 ps at FF, tile pins at most 595 ps less the tiles' pin-to-flop latency | any flop at most 502.5 ps at SS, skew 69.5 ps at SS (71.0 ps at FF); tile pins 267 to 292 ps at SS against 384 ps; tile pins 17.3 ps apart at FF | `checks/clock_tree.tcl`, release run |
 | flat timing across the hierarchy | not negative | setup +23.4 ps at SS; hold +20.1 ps at SS, +11.9 ps at TT, +0.2 ps at FF | `checks/flat_timing.tcl`, release run |
-| tile views against flat timing | within 10 ps | missed: 6,633 (SS), 2,473 (TT) and 841 (FF) of 10,464 slacks over 10 ps, worst 73.6 ps | `checks/model_vs_flat.tcl`, release run |
+| tile views against flat timing | within 10 ps | release 1.0 views: 6,501 (SS), 1,332 (TT) and 54 (FF) of 10,464 slacks over 10 ps, worst 53.1 ps; release 1.1 views on the same engine: none over, worst 4.7 ps | mended `checks/model_vs_flat.tcl` on the release 1.0 build (runs/tile_views.rst) |
 | engine hold buffers | under 8% of cell area | 5.37% (2,399 buffers) | `checks/hold_buffers.tcl`, release run |
 | SLVT share | at most 28% of cells | tile 1.2%, engine 0% | `checks/vt_share.py`, release run |
 | engine static IR drop | at most 2% | 1.32% on VSS, 0.97% on VDD | release run |
@@ -39,18 +39,34 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 
 The RTL is frozen (commit a14861a). The reference model, the engine testbench, coverage and the mutation bars pass at both levels.
 
-- **Tile (`bge_tile`): signed off.** SIGNOFF PASS in the release run, and SIGNOFF PASS under `--release` (runs/release_1_0.rst). Its abstract now leaves the M6 bands free: `write_abstract_lef` had merged shapes across them, so the flow cuts the M6 obstructions back to the rows between the bands, after `flow/band_check.py` has shown the tile's layout clear there.
-- **Engine (`bge_engine`): signed off.** SIGNOFF PASS in the release run (29 checks), hold +5.5 ps at FF and setup +23.4 ps at SS. Once routed, the tile clock branches run faster than the tree's estimate and the register tree's regions come apart, so two repair stages work on the extracted routed database (runs/engine_eco.rst). The first swaps threshold voltages only, which keeps every wire: tile branch stages, the root trims, the buffers above the earliest tile clock pin and the tree's regions level by level (routed hold at FF -22.6 to -10.4 ps on its own timing, setup at SS -9.7 to +22.9 ps, tile clock pins 21.7 to 17.4 ps apart at FF). The second (`make engine-hold`) puts hold buffers where delay is needed in the data path (52 cells) and routes their nets. Its detailed route converges (no marker after four passes, 38 minutes) once the nets it does not route again lose the tree's non-default rule: with the rule kept, the router held those nets' old pin stubs beside the supply rails to the rule's spacing and never cleared them, which is why the earlier routed repairs swept the whole engine.
-- **Own checks** (`checks/`, `make own-checks`): in the release run 11 passed and 1 failed. SLVT share, hold-buffer area, scan shift and the clock tree pass at both levels and at SS, TT and FF, and flat timing passes at SS, TT and FF in both modes (hold +0.2 ps at FF, 5.3 ps below sign-off's reading through the tile views). The tile views miss the 10 ps target against flat timing at every corner; the miss stands in signoff/pending with its best figure and the four attempts made.
-- **Fixed in this release:** the threshold-voltage repair read the SDC before the parasitics, so the port budgets, which count from the registers' clock arrivals when the SDC is read, were set on unloaded clock wires; it read an operand input into a buffer macro at -4.4 ps of hold where sign-off read -11.6 ps. It now reads the parasitics first (-8.3 ps). Earlier in the release, `flow/views.tcl` was made to read the SPEF again after the light output load; the views still miss flat timing, since one table value cannot hold both the early and the late arrival.
+- **Tile (`bge_tile`): signed off** in release 1.0 and again in the release 1.1 run (`--record` and `--release`).
+- **Engine (`bge_engine`): signed off in release 1.0, not in release 1.1.** The release 1.1 engine, built with the new tile views, ends with setup +2.2 ps at SS on the flow's own timing (a bank-update adder path inside the top) and two nets over the slew limit that the threshold-voltage repair cannot mend. Sign-off's slack check passes on it, and its electrical check fails. The next work is a slew repair in that stage and a new clean run.
+- **Own checks** (`checks/`, `make own-checks`, now 14): in the release 1.1 run every check outside the flat lane passed; flat timing and the views against flat timing had not finished when it was recorded.
 
-`make ci` runs in three lanes side by side (mutants, function sign-off and tests, layout through placement) and parses every reStructuredText file with warnings as errors. On an otherwise idle machine here it passed all 12 steps in 977 s (16.3 minutes) at commit d1fc5aa, the mutation lane setting the time.
+`make ci` passed all 12 steps in 970 s at commit 77657a2 (a clean clone, beside the release run's tile stages).
 
-`make handoff` writes the hand-off views and their manifest, listed in the integration notes under Deliverables; `make handoff-model-check` times the engine's Liberty views as a black box against the routed engine.
+`make handoff` writes the hand-off views and their manifest, listed in the integration notes under Deliverables; `make handoff-model-check` times the engine's early and late Liberty views as a black box against the routed engine.
+
+## Release 1.1
+
+Release 1.1 is built from commit 77657a2. Against release 1.0 it changes:
+
+- **The check of the views** (`checks/model_vs_flat.tcl`). In the views' session a pin's slack property paired a tile output's arrival with the required time of the capture register's own loop, whose clock reconvergence credit no path through the pin gets (183.87 ps as a property, 123.0 ps as the worst path, on `drain_south_data[17]` hold at SS). The check now tabulates with that removal off, times each session's worst pin again as a path and requires the two to agree, covers the shift mode and fails on a view with one arc moved 20 ps. On the release 1.0 build it gives 6,501 (SS), 1,332 (TT) and 54 (FF) slacks over 10 ps, worst 53.1 ps (runs/tile_views.rst).
+- **The tile views** (`flow/views.tcl`). The trace found two causes: constraints taken at 15 ps of input slew where weak top drivers bring up to 284 ps (up to 57 ps), and one clock-to-output value for the early and the late arrival (up to 12 ps). Constraints are now tables over the pin's transition, and the output tables are fitted to the late derate and an early derate of 0.88 on the tile's cell, which the engine SDCs set. On the release 1.0 engine the views then agree with flat timing within 4.7 ps at SS, TT and FF, and sign-off reads hold at FF +0.1 ps on it (+5.5 ps through the old views, +0.2 ps flat).
+- **The engine's hand-off views**: an early and a late Liberty view per corner, read with `-min` and `-max`. On the release 1.0 engine every one of 516 ports agrees with the engine's own timing at every corner, where the single views had every output optimistic, by up to 23.8 ps. The model check now fails on any optimistic port.
+- **The flow**: the engine's placement, tree-repair, route and final stages run the tile's scripts, with shared steps in `flow/stages.tcl` (tile and engine rebuilt byte-identical up to the stages that read the new SDC); the hold stage gives the clock nets their non-default rules back after its route and runs the router's check with them on (no spacing violation against a rule net).
+- **Function**: a second bench binds a watch into every clock gate and catches the held-open gates (engine 4, tile 17, control 100; runs/mutants_third.rst).
+
+Open in release 1.1:
+
+- the engine's sign-off (two slew misses), its `--release` run, and `make handoff` with `make handoff-model-check` on a build made with the new views
+- the own checks `flat_timing` and `model_vs_flat` on such a build (signoff/pending gives the figures on the release 1.0 build)
+
+`make signoff` exits with an error (status 2) while any sign-off or own check fails, and with 0 when all pass.
 
 ## Release 1.0
 
-Release 1.0 is the commit that completes the table below. Its build inputs are those of commit 3af1c22, which the release run built stage by stage on a newly set-up machine from an empty build folder, each stage once, then signed off with `signoff run` at both levels (`--record`, then `--release`), the own checks and `make handoff`; runs/release_1_0.rst gives the run, its figures and the two earlier release runs (commits 4eb9779 and df0da63).
+Release 1.0 is commit af496cf. Its build inputs are those of commit 3af1c22, which the release run built stage by stage on a newly set-up machine from an empty build folder, each stage once, then signed off with `signoff run` at both levels (`--record`, then `--release`), the own checks and `make handoff`; runs/release_1_0.rst gives the run, its figures and the two earlier release runs (commits 4eb9779 and df0da63).
 
 | level | `signoff run --record` | `signoff run --release` |
 |---|---|---|
@@ -68,6 +84,8 @@ Not done in this release:
 - `flow/bge_engine/eco.tcl` still says in a comment that hold buffers could not be routed on this database, which the hold stage now does; it was left as it stands for the same reason
 - the hold stage's margin of 6 ps left flat timing at FF +0.2 ps; a larger margin was not tried
 
+The first two were done in release 1.1. The hold margin stays 6 ps there: the 5.8 ps between the hold stage's timing and flat timing at FF came from one tile output whose old view was optimistic by that much, which the new views read within 0.1 ps of flat timing.
+
 ## Tools
 
 The project needs, on PATH: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS counts), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3.11 with docutils (the reStructuredText check) and tcllib. The ASAP7 kit is read at run time from the OpenROAD-flow-scripts platform in `$FLOW_HOME/platforms/asap7`; no kit file is copied into the repository.
@@ -80,9 +98,9 @@ The project needs, on PATH: the sign-off command `signoff` (the project's sign-o
 | `make tile-final tile-views` | the tile to GDS, LEF, Liberty at SS, TT and FF, netlist and pin order |
 | `make engine-final` | the engine to GDS and netlist, with the tile views; `make engine-eco` repairs on the extracted routed database by threshold-voltage swaps, and `make engine-hold` then inserts hold buffers and routes their nets |
 | `make handoff` | the hand-off views, netlists, parasitics, constraints and manifest in `build/handoff` |
-| `make handoff-model-check` | times the engine's hand-off Liberty views as a black box against the routed engine; fails when a port is more than 10 ps off |
+| `make handoff-model-check` | times each corner's early and late hand-off Liberty views as a black box against the routed engine; fails when a port is more than 10 ps off or optimistic |
 | `make own-checks` | the project's own checks on the final databases of both levels |
-| `make signoff` | every level from a clean build to GDS, then `signoff run` at both levels and the project's own checks (the tile's sign-off beside the engine's build, the own checks beside the engine's sign-off) |
+| `make signoff` | every level from a clean build to GDS, then `signoff run` at both levels and the project's own checks (the tile's sign-off beside the engine's build, the own checks beside the engine's sign-off); exits with status 2 while any of them fails |
 | `tests/run_bench` | the engine testbench alone, all twelve runs |
 | `python3 model/make_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
 
