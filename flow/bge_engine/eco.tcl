@@ -254,25 +254,6 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$changed} break
 }
 
-# Drivers over the slew limit go from RVT to LVT, which keeps their footprint and wires.
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set text [sta::redirect_string_end]
-set pins [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text]
-set count [sta::max_slew_violation_count]
-if {$count && ![llength $pins]} {
-  error "$count slew misses, none read from the report"
-}
-foreach {- pin} $pins {
-  set inst [$block findInst [regsub {/[^/]+$} $pin ""]]
-  if {$inst eq "NULL" || ![string match *_ASAP7_75t_R [[$inst getMaster] getName]]} {
-    puts $file "slew at $pin: no RVT driver to swap"
-    continue
-  }
-  swap [list $inst] LVT
-  puts $file "slew at $pin: [[$inst getMaster] getName]"
-}
-
 report_slacks $file after
 list_misses $file "hold misses left"
 close $file

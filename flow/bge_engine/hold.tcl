@@ -15,28 +15,137 @@ set hold(margin) 6
 # detailed routes of the touched nets; each further one takes the nets of pins without an access point
 set hold(route_attempts) 3
 
+# Slew: a net whose transition comes within slew(margin) of the library's limit (320 ps, the cells'
+# default_max_transition, which sign-off reads as the limit) at any corner gets a stronger driver here, where
+# the resized cells are placed and routed again with the hold buffers. In the release run of commit 77657a2
+# sign-off's extraction read two loads of one scan flop's output 3.5 ps over the limit at SS, where this
+# stage's timing read them just over it.
+set slew(limit) 320
+set slew(margin) 10
+set slew(rounds) 3
+
 proc finish {file} {
   close $file
   puts [exec cat $::build/reports/hold.txt]
   save_stage 6_hold
 }
 
+# pins whose transition is over the target at any corner, with their worst transition
+proc slew_pins {target} {
+  set_max_transition $target [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach {- pin limit slew} [regexp -all -inline -line {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    if {abs($limit - $target) > 0.05} {
+      error "slew limit $limit at $pin, not $target"
+    }
+    if {![dict exists $pins $pin] || [dict get $pins $pin] < $slew} {
+      dict set pins $pin $slew
+    }
+  }
+  set count [sta::max_slew_violation_count]
+  if {$count && ![dict size $pins]} {
+    error "$count pins over a slew of $target ps, none read from the report"
+  }
+  return $pins
+}
+
+# A stronger master of the same footprint and function: the LVT twin of an RVT cell, else the next drive
+# strength of its family in the same threshold voltage that placement may use, with the same pins.
+proc stronger {inst} {
+  global place
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[string match *_ASAP7_75t_R $name]} {
+    return [[ord::get_db] findMaster [regsub {_R$} $name _L]]
+  }
+  if {![regexp {^(.+?)x([0-9]+(?:p[0-9]+)?)([A-Za-z]*)(_ASAP7_75t_[A-Z]+)$} $name -> family drive suffix tail]} {
+    return NULL
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set best NULL
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set other [$candidate getName]
+      if {![regexp {^(.+?)x([0-9]+(?:p[0-9]+)?)([A-Za-z]*)(_ASAP7_75t_[A-Z]+)$} $other -> f d - t]
+          || $f ne $family || $t ne $tail || [matches_any $place(dont_use) $other]
+          || [lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} {
+        continue
+      }
+      set d [string map {p .} $d]
+      if {$d > [string map {p .} $drive] && ($best eq "NULL" || $d < $best_drive)} {
+        set best $candidate
+        set best_drive $d
+      }
+    }
+  }
+  return $best
+}
+
+proc repair_slew {file} {
+  global slew block
+  set target [expr {$slew(limit) - $slew(margin)}]
+  for {set round 1} {$round <= $slew(rounds)} {incr round} {
+    set pins [slew_pins $target]
+    if {![dict size $pins]} break
+    set drivers {}
+    dict for {pin value} $pins {
+      if {[string first / $pin] < 0} {
+        puts $file [format "slew %.1f ps at port %s: left" $value $pin]
+        continue
+      }
+      set driver [net_driver [[sta::sta_to_db_pin [get_pins $pin]] getNet]]
+      if {$driver eq ""} {
+        puts $file [format "slew %.1f ps at %s: net driven by a port, left" $value $pin]
+        continue
+      }
+      dict lappend drivers [$driver getInst] [format "%s %.1f ps" $pin $value]
+    }
+    set changed 0
+    dict for {inst loads} $drivers {
+      set old [[$inst getMaster] getName]
+      set master [stronger $inst]
+      if {$master eq "NULL"} {
+        puts $file "slew round $round: [$inst getName] ($old) has no stronger master, at [join $loads {, }]"
+        continue
+      }
+      $inst swapMaster $master
+      incr changed
+      puts $file "slew round $round: [$inst getName] $old to [$master getName], at [join $loads {, }]"
+    }
+    flush $file
+    if {!$changed} break
+  }
+  set left [slew_pins $target]
+  puts $file [format "%d pins over %.0f ps of slew left, %d over the limit; worst setup %.1f ps" \
+    [dict size $left] $target [llength [dict keys [slew_pins $slew(limit)]]] [sta::worst_slack -max]]
+  flush $file
+}
+
 set file [open $build/reports/hold.txt w]
 file delete $build/reports/hold_nets.txt
 report_slacks $file before
-if {[sta::worst_slack -min] >= $hold(margin)} {
+set slew_before [slew_pins [expr {$slew(limit) - $slew(margin)}]]
+set_max_transition $slew(limit) [current_design]
+if {[sta::worst_slack -min] >= $hold(margin) && ![dict size $slew_before]} {
   puts $file "no change"
   finish $file
   return
 }
 list_misses $file "hold misses"
 
-# Hold repair inserts buffers and delay cells only; setup stays met at every corner.
+# Hold repair inserts buffers and delay cells only; setup stays met at every corner. Before it, the drivers of
+# nets near the slew limit are strengthened.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+repair_slew $file
+set_max_transition $slew(limit) [current_design]
 repair_hold $hold(margin) -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_vt_swap -skip_crit_vt_swap
 
 # Legalisation moves only the cells that repair added or resized: the others are locked around it.
