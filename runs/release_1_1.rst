@@ -59,6 +59,19 @@ The engine's sign-off had, at 11:25, passed its slack check (36 items: setup and
 
 So the release 1.1 engine gives SIGNOFF FAIL in this run. The next step is a slew repair in the threshold-voltage stage (a larger driver where no faster flavour exists) and a new clean run; ``signoff run --release`` on the engine, ``make handoff`` and ``make handoff-model-check`` were not run on this build.
 
+Slew repair
+-----------
+
+Both pins over the limit are loads of one net: the output of the scan flop ``bank.update.adders[3].adder.stage_sum[10]``, an LVT ``SDFHx1``, which drives an AND4 beside it, a buffer and the scan input of a collector register. The threshold-voltage stage took the cell of the reported pin for the driver, so it found no RVT cell at ``_46033_/B`` and swapped the load buffer ``place3560`` to LVT, which left both pins over the limit. The flow's own timing read 323.3 and 323.2 ps there, within 0.2 ps of sign-off.
+
+Commit 7e22106 drops that swap and gives the hold stage a slew repair ahead of its hold buffers: each driver of a pin within 10 ps of the 320 ps limit at any corner takes its LVT twin when it is RVT, else the next drive strength of its family that placement may use, and is placed and routed again with the hold buffers. A trial on a copy of this run's build (threshold-voltage stage, hold stage and final stage again with commit 7e22106):
+
+- the hold stage took the flop from ``SDFHx1`` to ``SDFHx2`` (pins at 323.3 and 323.2 ps) and one inverter that drives a tile input (320.3 ps) from RVT to LVT, left 0 pins over 310 ps, added 26 hold cells and routed 59 nets again with 0 violations; the router's check with the clock rules back on found no spacing violation against a rule net
+- the final stage: setup +2.2 ps at SS, hold +6.4 ps, as before
+- ``signoff run signoff/bge_engine.toml --only parasitics,electrical,slack`` (its own output folder): electrical 13 of 13 items passed, slack 36 of 36, parasitics 3 of 3
+
+A second clean run of commit 7e22106 was started after the trial's hold stage.
+
 Own checks
 ----------
 
