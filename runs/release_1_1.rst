@@ -70,6 +70,20 @@ Commit 7e22106 drops that swap and gives the hold stage a slew repair ahead of i
 - the final stage: setup +2.2 ps at SS, hold +6.4 ps, as before
 - ``signoff run signoff/bge_engine.toml --only parasitics,electrical,slack`` (its own output folder): electrical 13 of 13 items passed, slack 36 of 36, parasitics 3 of 3
 
+- ``checks/model_vs_flat.tcl`` on the trial's final databases, with the parasitics of that sign-off run: PASS, the first run of the check on an engine built with the release 1.1 views
+
+  ========  =======  ===========  ======  =====  ==============================================
+  mode,     slacks   over 10 ps   median  worst  worst pin (views, flat)
+  corner
+  ========  =======  ===========  ======  =====  ==============================================
+  func SS   10,464   0            +1.0    5.8    ``row[3].column[3].tile/drain_south_valid[1]``
+                                                 hold (158.55, 164.39)
+  func TT   10,464   0            -0.2    6.3    the same pin (95.99, 102.25)
+  func FF   10,464   0            -0.7    5.4    the same pin (61.2, 66.58)
+  ========  =======  ===========  ======  =====  ==============================================
+
+  The shift mode gave the same figures. At the worst pin the views read hold earlier than flat timing, on the safe side, and each session's table agreed with its own path report within 0.01 ps.
+
 A second clean run of commit 7e22106 was started after the trial's hold stage.
 
 Own checks
