@@ -36,6 +36,31 @@ close $handle
 if {![regsub -line {^current_design .*$} $text "&\nset_units -time ps -capacitance fF" text]} {
   error "$sdc.part names no current design"
 }
+
+# write_sdc names the tile's cell in each corner's library that the session holds, and a reader with one
+# corner loaded finds the others missing. The derates on the tile's cell go back to the guarded form of the
+# project's constraints, which finds the cell in whatever library is loaded and leaves a flat netlist alone.
+set derates {}
+foreach line [split $text \n] {
+  if {[regexp {^(set_timing_derate .*)\[get_lib_cells (?:\{([^\}]*)\}|(\S+))\]\s*$} $line -> command list one]
+      && [lsearch -not -glob [concat $list $one] */bge_tile] < 0} {
+    if {$command ni $derates} {
+      lappend derates $command
+    }
+  } else {
+    lappend kept $line
+  }
+}
+if {![llength $derates]} {
+  error "$sdc.part holds no derate on the tile's cell"
+}
+set text [join $kept \n]
+append text "\n# the tile's cell in the library that is loaded, none in a flat netlist\n"
+append text "set tile_cells \[get_lib_cells -quiet */bge_tile\]\nif {\[llength \$tile_cells\]} {\n"
+foreach command $derates {
+  append text "  $command\$tile_cells\n"
+}
+append text "}\n"
 foreach {pattern reason} {
   {(?n)^\s*source\M}              "sources a file"
   {(?:^|[\s\{\"\[])/[A-Za-z]}       "names a file by its path"
