@@ -1,7 +1,7 @@
 Hornblende-BGE integration notes
 ================================
 
-The engine ``bge_engine`` is delivered as one hardened block of 352.89 um square, with 16 copies of the hardened tile ``bge_tile`` and six SRAM macros inside it. The chip places 96 engines. This page gives what chip integration needs beyond the ports and registers of the Hornblende-BGE interface. The engine is signed off: its sign-off in the run record Release 1.0 ends in SIGNOFF PASS. The views described here are those of release 1.1, whose run from a clean checkout had not reached the engine's sign-off when this page was written (run record Release 1.1). What stays open is listed under Known limits.
+The engine ``bge_engine`` is delivered as one hardened block of 352.89 um square, with 16 copies of the hardened tile ``bge_tile`` and six SRAM macros inside it. The chip places 96 engines. This page gives what chip integration needs beyond the ports and registers of the Hornblende-BGE interface. The engine is signed off: its sign-off ends in SIGNOFF PASS in the run records Release 1.0 and Release 1.1 (second run). The views described here are those of release 1.1. What stays open is listed under Known limits.
 
 Deliverables
 ------------
@@ -75,7 +75,7 @@ The shift budgets are 40% of the 10 ns period, and the reset pins keep their fun
 Timing models
 ~~~~~~~~~~~~~
 
-The tile's Liberty views start from ``write_timing_model`` on the routed tile, one corner in each session, and ``flow/views.tcl`` replaces what that command gets wrong. Each input's setup and hold constraint is a table over the pin's transition, from 5 to 320 ps, taken from the slack of the pin's own paths with the derates on and no uncertainty. Each clock-to-output table carries nominal delays, placed between the latest and the earliest arrival so that the late derate of 1.05 and the early derate of 0.88 on the tile's cell leave equal errors on the safe side. The engine's SDC sets that early derate, so a timer that reads the tile views must read that SDC or set the same derate on ``*/bge_tile``. The clock pin's views assume the slew of the engine's tree (50 ps at SS, 44 ps at TT, 42 ps at FF).
+The tile's Liberty views start from ``write_timing_model`` on the routed tile, one corner in each session, and ``flow/views.tcl`` replaces what that command gets wrong. Each input's setup and hold constraint is a table over the pin's transition, from 5 to 320 ps, taken from the slack of the pin's own paths with the derates on and no uncertainty. Each clock-to-output table carries nominal delays, placed between the latest and the earliest arrival so that the late derate of 1.05 and the early derate of 0.88 on the tile's cell leave equal errors on the safe side. The engine's SDC sets that early derate, so a timer that reads the tile views must read that SDC or set the same derate on ``*/bge_tile``. The hand-off SDC carries it in the same guarded form, on the tile's cell in whatever library is loaded. The clock pin's views assume the slew of the engine's tree (50 ps at SS, 44 ps at TT, 42 ps at FF).
 
 The engine's views start from ``write_timing_model`` on the routed engine, one corner in each session, with the tile's view of that corner, the memories' views and the extracted parasitics, and ``flow/handoff/model.tcl`` then replaces what that command gets wrong. Each corner has an early and a late view, to be read with ``read_liberty -min`` and ``-max`` (or the equivalent of another timer). Each input's setup and hold constraint comes from the port's worst path against the clock that captures it, with the derates on and no uncertainty, and is the same in both views. Each clock-to-output table of the late view is the latest arrival at the port's 10 fF load over the chip's late derate of 1.05, and each table of the early view the earliest arrival over the early derate of 0.95, so that the chip's 5% derates give back the engine's own arrivals. The clock-tree arcs carry the nominal insertion of each clock, the tiles' own insertion included. The inputs have no driving cell in these views, and every arc counts from the ``clk`` or ``ring_clk`` pin. They are timed in functional mode, so ``scan_en`` has no setup arc, and ``rst_n`` and ``ring_rst_n`` have no hold arc.
 
@@ -90,6 +90,8 @@ SS      516              0               0               0.0
 TT      516              0               0               0.0
 FF      516              0               0               0.0
 ======  ===============  ==============  ==============  ===============
+
+On the engine of the run record Release 1.1 (second run), the first built with the release 1.1 tile views, ``make handoff-model-check`` of commit 4f1e760 gave the same: 516 ports compared at each corner, none over 10 ps and none optimistic, the worst within 0.05 ps.
 
 The single view of each corner that Release 1.0 handed off was optimistic at every one of the 322 outputs, by up to 23.8 ps at SS (265 ports over 10 ps), 16.7 ps at TT (14) and 13.0 ps at FF (2), since one table value cannot carry both arrivals.
 
@@ -182,15 +184,13 @@ Known limits
 =========================  ======================================================================  =====================
 item                       figure                                                                  source
 =========================  ======================================================================  =====================
-engine hold at FF          the release 1.0 engine reads +0.2 ps in flat timing across the tiles;   Release 1.0, Tile
-                           sign-off through the new tile views reads +0.1 ps on it (+5.5 ps        timing views
-                           through the old ones), so the engine of 1.0 keeps no hold margin at
-                           FF; the hold stage of 1.1 repairs to 6 ps through the new views
-tile views against flat    within 4.7 ps at SS, TT and FF on the release 1.0 engine (func mode);   Tile timing views
-                           not yet measured on an engine built with them
-engine views against       the early and late pairs agree with the engine's own timing at every    Timing models
-detailed timing            port of the release 1.0 engine; not yet run on an engine built with
-                           the new tile views
+engine hold at FF          the release 1.1 engine reads +6.4 ps in flat timing across the tiles,   Release 1.1
+                           as through the views; the release 1.0 engine read +0.2 ps flat (+0.1
+                           ps in sign-off through the new tile views)
+engine setup at SS         the release 1.1 engine keeps +2.2 ps (flat timing), on a bank-update    Release 1.1
+                           adder path inside the top; release 1.0 kept +23.4 ps
+tile views against flat    within 6.3 ps at SS, TT and FF in both modes on the release 1.1         Release 1.1
+                           engine, the views on the safe side at the worst pin
 hand-off SDC on a black    the budgets name internal register pins, so a timer that reads the      hand-off model check
 box                        engine as a black box must move them by the insertion (about 330 ps
                            at TT)

@@ -43,4 +43,7 @@ mutants-third         both        function      -         -         -          -
 views-release-1-0     bge_engine  sign-off      +23.4     0         +0.1       -         -      -           Tile timing views
 release-1-1-tile      bge_tile    sign-off      +30.2     0         +12.3      0         0      2,627       Release 1.1
 release-1-1-engine    bge_engine  final         +2.2      0         +6.4       0         0      4,573       Release 1.1
+slew-trial            bge_engine  sign-off      +2.2      0         +6.4       -         -      -           Release 1.1
+release-1-1-2-tile    bge_tile    sign-off      +30.2     0         +12.3      0         0      2,627       Release 1.1
+release-1-1-2-engine  bge_engine  sign-off      +2.2      0         +6.4       0         0      4,572       Release 1.1
 ====================  ==========  ============  ========  ========  =========  ========  =====  ==========  ===============================

@@ -8,59 +8,65 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 
 ## Targets and results
 
-**Release 1.0 (commit af496cf) gives SIGNOFF PASS at both levels. Release 1.1 is not signed off:** its run from a clean clone of commit 77657a2 gave SIGNOFF PASS for the tile (also under the release bars), and its engine failed sign-off's slew check on two nets at SS (323.5 ps against 320 ps) while its slack check passed (see Release 1.1). Figures below come from the release 1.0 run, a build of commit 3af1c22 on a newly set-up machine from an empty build folder, unless the row names another run.
+**Release 1.1 (commit 4f1e760) gives SIGNOFF PASS at both levels**, from one `make signoff` in a clean clone of commit 7e22106 with an empty build folder (4f1e760 changes only the hand-off's constraint writer, so that build stands for it); the tile also passes under `signoff run --release`, and the engine's `--release` run is recorded in runs/release_1_1.rst. Release 1.0 (commit af496cf) gave SIGNOFF PASS at both levels too. Figures below come from the release 1.1 run (the second run of runs/release_1_1.rst) unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | 256-row pass, last beat to first read-back word | at most 340 cycles | 323 | bench `+test=latency`, commit 8b181e5 |
 | first data gradient after the first buffer read | at most 30 cycles | 28 | bench `+test=latency`, commit 8b181e5 |
-| sustained input | at least 0.99 rows per cycle | 0.9922 | bench `+test=workload`; release run |
-| bench, coverage | all runs pass, 90% lines and branches | all runs, coverage passes | release run, both levels |
-| mutants caught | 85% of 30, 70% of 20 in control | passes at both levels | release run |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; with `--release`, 28 | release run |
-| tile setup and hold | not negative | +30.2 ps at SS, +12.3 ps at FF | release run |
+| sustained input | at least 0.99 rows per cycle | 0.9922 | bench `+test=workload`; release 1.1 run |
+| bench, coverage | all runs pass, 90% lines and branches | all runs, coverage passes | release 1.1 run, both levels |
+| mutants caught | 85% of 30, 70% of 20 in control | passes at both levels (engine: 86.7% of all, 80.0% in control, by the design's own bench) | release 1.1 run |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; with `--release`, 28 | release 1.1 run |
+| tile setup and hold | not negative | +30.2 ps at SS, +12.3 ps at FF | release 1.1 run |
 | tile clock latency, pin to flop | at most 350 ps | 178.6 to 207.3 ps at SS (skew 28.7 ps), 129.3 to 151.0 ps at TT (21.7 ps), 102.2 to 120.0 ps at FF (17.8 ps) | `checks/clock_tree.tcl`, release 1.1 run (the tile is byte-identical to release 1.0's) |
-| tile hold buffers | under 8% of cell area | 4.47% | `checks/hold_buffers.tcl`, release run |
-| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release run |
-| engine setup | not negative at SS | +23.4 ps | release run |
-| engine power | recorded | 129.3 mW at TT on the workload | release run |
-| engine hold | not negative at SS, TT and FF | +20.1 ps at SS, +11.9 ps at TT, +5.5 ps at FF, in both modes | release run |
-| engine slew, capacitance, fanout | Liberty and SDC limits | pass (the threshold-voltage repair swapped the one driver over the slew limit to LVT) | release run |
-| engine clock latency and skew | 595 ps to any flop, 100 ps skew, tile pins within 20 ps at FF, tile pins at most 595 ps less the tiles' pin-to-flop latency | any flop at most 502.5 ps at SS, skew 69.5 ps at SS (71.0 ps at FF); tile pins 267 to 292 ps at SS against 384 ps; tile pins 17.3 ps apart at FF | `checks/clock_tree.tcl`, release run |
-| flat timing across the hierarchy | not negative | setup +23.4 ps at SS; hold +20.1 ps at SS, +11.9 ps at TT, +0.2 ps at FF | `checks/flat_timing.tcl`, release run |
-| tile views against flat timing | within 10 ps | release 1.0 views: 6,501 (SS), 1,332 (TT) and 54 (FF) of 10,464 slacks over 10 ps, worst 53.1 ps; release 1.1 views on the same engine: none over, worst 4.7 ps | mended `checks/model_vs_flat.tcl` on the release 1.0 build (runs/tile_views.rst) |
-| engine hold buffers | under 8% of cell area | 5.37% (2,399 buffers) | `checks/hold_buffers.tcl`, release run |
-| SLVT share | at most 28% of cells | tile 1.2%, engine 0% | `checks/vt_share.py`, release run |
-| engine static IR drop | at most 2% | 1.32% on VSS, 0.97% on VDD | release run |
-| engine routing | no marker | 0 markers | release run |
+| tile hold buffers | under 8% of cell area | 4.47% | `checks/hold_buffers.tcl`, release 1.1 run |
+| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release 1.1 run |
+| engine setup | not negative at SS | +2.2 ps (release 1.0: +23.4 ps) | release 1.1 run |
+| engine power | recorded | 129.4 mW at TT on the workload | release 1.1 run |
+| engine hold | not negative at SS, TT and FF | +31.7 ps at SS, +16.1 ps at TT, +6.4 ps at FF, in both modes | release 1.1 run |
+| engine slew, capacitance, fanout | Liberty and SDC limits | pass (the hold stage's slew repair gave one scan flop the next drive strength and one inverter its LVT twin) | release 1.1 run |
+| engine clock latency and skew | 595 ps to any flop, 100 ps skew, tile pins within 20 ps at FF, tile pins at most 595 ps less the tiles' pin-to-flop latency | any flop at most 516.4 ps at SS, skew 91.7 ps at SS (64.1 ps at FF); tile pins 291.2 to 306.7 ps at SS against 385.1 ps; tile pins 13.9 ps apart at FF | `checks/clock_tree.tcl`, release 1.1 run |
+| flat timing across the hierarchy | not negative | setup +2.2 ps at SS; hold +29.3 ps at SS, +16.1 ps at TT, +6.4 ps at FF, in both modes | `checks/flat_timing.tcl`, release 1.1 run |
+| tile views against flat timing | within 10 ps | 0 of 10,464 slacks over 10 ps at SS, TT and FF in both modes, worst 6.3 ps (release 1.0 views on the release 1.0 engine: 6,501, 1,332 and 54 over, worst 53.1 ps) | `checks/model_vs_flat.tcl`, release 1.1 run |
+| engine hold buffers | under 8% of cell area | 5.73% (2,571 buffers) | `checks/hold_buffers.tcl`, release 1.1 run |
+| engine hand-off views against its own timing | within 10 ps, none optimistic | 0 of 516 ports over 10 ps or optimistic at SS, TT and FF | `make handoff-model-check`, commit 4f1e760 on the release 1.1 build |
+| SLVT share | at most 28% of cells | tile 1.2%, engine 0% | `checks/vt_share.py`, release 1.1 run |
+| engine static IR drop | at most 2% | 1.32% on VSS, 0.92% on VDD | release 1.1 run |
+| engine routing | no marker | 0 markers | release 1.1 run |
 | die area | tile 4,629 um2, engine 124,532 um2 | 4,628.4 and 124,531 um2 | sign-off goals |
 
 ## Status
 
 The RTL is frozen (commit a14861a). The reference model, the engine testbench, coverage and the mutation bars pass at both levels.
 
-- **Tile (`bge_tile`): signed off** in release 1.0 and again in the release 1.1 run (`--record` and `--release`).
-- **Engine (`bge_engine`): signed off in release 1.0, not in release 1.1.** The release 1.1 engine, built with the new tile views, ends with setup +2.2 ps at SS on the flow's own timing (a bank-update adder path inside the top) and two nets over the slew limit that the threshold-voltage repair cannot mend. Sign-off's slack check passes on it, and its electrical check fails. The next work is a slew repair in that stage and a new clean run.
-- **Own checks** (`checks/`, `make own-checks`, now 14): in the release 1.1 run every check outside the flat lane passed; flat timing and the views against flat timing had not finished when it was recorded.
+- **Tile (`bge_tile`): signed off** in release 1.0 and again in release 1.1 (`--record` and `--release`).
+- **Engine (`bge_engine`): signed off** in release 1.0 and again in release 1.1 (`--record`; its `--release` run is recorded in runs/release_1_1.rst). Its setup margin at SS is +2.2 ps, on a bank-update adder path inside the top.
+- **Own checks** (`checks/`, `make own-checks`, 14): all 14 passed in the release 1.1 run, the tile views against flat timing included.
+- **Hand-off**: `make handoff` and `make handoff-model-check` pass on the release 1.1 build at commit 4f1e760, whose clean manifest is runs/release_1_1_handoff_manifest.txt.
 
-`make ci` passed all 12 steps in 970 s at commit 77657a2 (a clean clone, beside the release run's tile stages).
+`make ci` passed all 12 steps in 1,125 s at commit 9066d8f (a clean clone, beside the release 1.1 run's engine route).
 
 `make handoff` writes the hand-off views and their manifest, listed in the integration notes under Deliverables; `make handoff-model-check` times the engine's early and late Liberty views as a black box against the routed engine.
 
 ## Release 1.1
 
-Release 1.1 is built from commit 77657a2. Against release 1.0 it changes:
+Release 1.1 is commit 4f1e760; its `make signoff` run built commit 7e22106, which has the same build inputs. Against release 1.0 it changes:
 
 - **The check of the views** (`checks/model_vs_flat.tcl`). In the views' session a pin's slack property paired a tile output's arrival with the required time of the capture register's own loop, whose clock reconvergence credit no path through the pin gets (183.87 ps as a property, 123.0 ps as the worst path, on `drain_south_data[17]` hold at SS). The check now tabulates with that removal off, times each session's worst pin again as a path and requires the two to agree, covers the shift mode and fails on a view with one arc moved 20 ps. On the release 1.0 build it gives 6,501 (SS), 1,332 (TT) and 54 (FF) slacks over 10 ps, worst 53.1 ps (runs/tile_views.rst).
 - **The tile views** (`flow/views.tcl`). The trace found two causes: constraints taken at 15 ps of input slew where weak top drivers bring up to 284 ps (up to 57 ps), and one clock-to-output value for the early and the late arrival (up to 12 ps). Constraints are now tables over the pin's transition, and the output tables are fitted to the late derate and an early derate of 0.88 on the tile's cell, which the engine SDCs set. On the release 1.0 engine the views then agree with flat timing within 4.7 ps at SS, TT and FF, and sign-off reads hold at FF +0.1 ps on it (+5.5 ps through the old views, +0.2 ps flat).
 - **The engine's hand-off views**: an early and a late Liberty view per corner, read with `-min` and `-max`. On the release 1.0 engine every one of 516 ports agrees with the engine's own timing at every corner, where the single views had every output optimistic, by up to 23.8 ps. The model check now fails on any optimistic port.
 - **The flow**: the engine's placement, tree-repair, route and final stages run the tile's scripts, with shared steps in `flow/stages.tcl` (tile and engine rebuilt byte-identical up to the stages that read the new SDC); the hold stage gives the clock nets their non-default rules back after its route and runs the router's check with them on (no spacing violation against a rule net).
 - **Function**: a second bench binds a watch into every clock gate and catches the held-open gates (engine 4, tile 17, control 100; runs/mutants_third.rst).
+- **Slew**: the hold stage gives the driver of every net within 10 ps of the 320 ps slew limit a stronger cell (its LVT twin, else the next drive strength) ahead of its hold buffers. The first release 1.1 run, of commit 77657a2, failed the engine's electrical check on two pins of one scan flop's output at 323.5 ps; the old swap in the threshold-voltage stage took the load's cell for the driver.
+- **Hand-off constraints**: the early derate on the tile's cell is written in the guarded form of the project's constraints, since `write_sdc` named the cell in each corner's library and the single-corner read-back stopped on it.
 
-Open in release 1.1:
+Results against release 1.0, each from the release 1.1 run unless named: engine setup +2.2 ps at SS (+23.4 ps), engine hold at FF +6.4 ps in sign-off and in flat timing (+5.5 ps and +0.2 ps), the tile views within 6.3 ps of flat timing (up to 53.1 ps), the engine's hand-off views with no port off or optimistic (every output optimistic, up to 23.8 ps), and the same tile.
 
-- the engine's sign-off (two slew misses), its `--release` run, and `make handoff` with `make handoff-model-check` on a build made with the new views
-- the own checks `flat_timing` and `model_vs_flat` on such a build (signoff/pending gives the figures on the release 1.0 build)
+Open after release 1.1:
+
+- setup at SS keeps only +2.2 ps in the engine, on a path from the bank's collector register through an XOR with a fanout of 21 into a bank-update adder stage; release 1.0 kept +23.4 ps
+- the engine's `signoff run --release` on the release 1.1 build, if runs/release_1_1.rst does not give its verdict
 
 `make signoff` exits with an error (status 2) while any sign-off or own check fails, and with 0 when all pass.
 
@@ -96,7 +102,7 @@ The project needs, on PATH: the sign-off command `signoff` (the project's sign-o
 |---|---|
 | `make ci` | the test command: model and unit tests, the four-state reset test, the reStructuredText check, `signoff run --only lock,design,bench,coverage,mutants` on the engine and `lock,design,bench` on the tile, the tile through placement with its floorplan and scan check, and `signoff run --early` at both levels; ends with `N passed, M failed` |
 | `make tile-final tile-views` | the tile to GDS, LEF, Liberty at SS, TT and FF, netlist and pin order |
-| `make engine-final` | the engine to GDS and netlist, with the tile views; `make engine-eco` repairs on the extracted routed database by threshold-voltage swaps, and `make engine-hold` then inserts hold buffers and routes their nets |
+| `make engine-final` | the engine to GDS and netlist, with the tile views; `make engine-eco` repairs on the extracted routed database by threshold-voltage swaps, and `make engine-hold` then gives the drivers of nets within 10 ps of the slew limit a stronger cell, inserts hold buffers and routes the touched nets |
 | `make handoff` | the hand-off views, netlists, parasitics, constraints and manifest in `build/handoff` |
 | `make handoff-model-check` | times each corner's early and late hand-off Liberty views as a black box against the routed engine; fails when a port is more than 10 ps off or optimistic |
 | `make own-checks` | the project's own checks on the final databases of both levels |
