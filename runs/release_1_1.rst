@@ -130,7 +130,7 @@ Engine, on the flow's own timing:
 
 The engine's sign-off (``--record``): SIGNOFF PASS, 29 checks, in 3,391 s (the design-rule check the last); setup +2.2 ps at SS, hold +31.7 ps at SS, +16.1 ps at TT and +6.4 ps at FF in both modes, power 129.4 mW at TT, cell area 4,572.5 um2. Its verdict lines are in runs/release_1_1_engine_signoff.txt, and runs/signoff.csv holds the figures that its record step wrote at both levels. ``make signoff`` exited with 0 after 264 minutes.
 
-ENGINE_RELEASE
+``signoff run signoff/bge_engine.toml --release`` (its own output folder) started at 16:26, after the record run; its verdict had not come when this record was written.
 
 Own checks
 ~~~~~~~~~~
