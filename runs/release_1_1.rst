@@ -128,7 +128,65 @@ Engine, on the flow's own timing:
 - hold stage: the slew repair took the scan flop ``bank.update.adders[3].adder.stage_sum[10]`` from ``SDFHx1`` to ``SDFHx2`` and one inverter from RVT to LVT, 0 pins over 310 ps left; 26 hold cells added, 59 nets routed again, 0 violations; the router's check with the clock rules back on: 371 markers in the whole engine, none a spacing violation against a net with a rule
 - final: setup +2.2 ps at SS, hold +6.4 ps at FF, 30,380 cells, 4,548.3 um2 of cell area (the final stage's report)
 
-The engine's sign-off (``--record``): SIGNOFF PASS, 29 checks, in 3,391 s (the design-rule check the last); setup +2.2 ps at SS, hold +31.7 ps at SS, +16.1 ps at TT and +6.4 ps at FF in both modes, power 129.4 mW at TT, cell area 4,572.5 um2. Its verdict lines are in runs/release_1_1_engine_signoff.txt, and runs/signoff.csv holds the figures that its record step wrote at both levels. ``make signoff`` exited with 0 after 264 minutes.
+The engine's sign-off (``--record``): SIGNOFF PASS, 29 checks, in 3,391 s (the design-rule check the last); setup +2.2 ps at SS, hold +31.7 ps at SS, +16.1 ps at TT and +6.4 ps at FF in both modes, power 129.4 mW at TT, cell area 4,572.5 um2. Its verdict lines are in runs/release_1_1_engine_signoff.txt, and runs/signoff.csv holds the figures that its record step wrote at both levels. ``make signoff`` exited with 0 after 264 minutes. The stage lines, verdicts and own-check lines of its log, with the start and end times, elapsed time and exit status that the shell around it printed:
+
+::
+
+    Wed Dec 23 12:02:06 UTC 2026
+    bge_tile: synth
+    bge_tile: floorplan
+    bge_tile: scan
+    bge_tile: global_place
+    bge_tile: place
+    bge_tile: cts
+    bge_tile: cts_repair
+    bge_tile: global_route
+    bge_tile: route
+    bge_tile: final
+    bge_tile: stream
+    bge_tile: check_final
+    bge_tile: abstract
+    bge_tile: bands
+    bge_tile: views_ss
+    bge_tile: views_tt
+    bge_tile: views_ff
+    bge_engine: synth
+    bge_engine: floorplan
+    bge_engine: scan
+    bge_engine: global_place
+    bge_engine: place
+    bge_engine: cts
+    bge_engine: scan_reorder
+    bge_engine: cts_repair
+    bge_engine: global_route
+    SIGNOFF PASS bge_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    bge_engine: route
+    bge_engine: eco_extract
+    bge_engine: eco
+    bge_engine: hold
+    bge_engine: hold_check
+    bge_engine: final
+    bge_engine: stream
+    pass vt_share.tile
+    pass vt_share.engine
+    pass hold_buffers.tile
+    pass hold_buffers.engine
+    pass clock_tree.tile
+    pass clock_tree.tile.SS
+    pass clock_tree.tile.FF
+    pass clock_tree.engine
+    pass clock_tree.engine.SS
+    pass clock_tree.engine.FF
+    pass scan_shift.tile
+    pass scan_shift.engine
+    pass flat_timing
+    pass model_vs_flat
+    14 passed, 0 failed
+    SIGNOFF PASS bge_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    real	264m16.071s
+    make signoff exit 0
+    Wed Dec 23 16:26:22 UTC 2026
+
 
 ``signoff run signoff/bge_engine.toml --release`` (its own output folder) started at 16:26, after the record run; its verdict had not come when this record was written.
 
