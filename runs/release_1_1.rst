@@ -188,7 +188,7 @@ The engine's sign-off (``--record``): SIGNOFF PASS, 29 checks, in 3,391 s (the d
     Wed Dec 23 16:26:22 UTC 2026
 
 
-``signoff run signoff/bge_engine.toml --release`` (its own output folder) started at 16:26, after the record run; its verdict had not come when this record was written.
+``signoff run signoff/bge_engine.toml --release`` (its own output folder), from 16:26 to 17:23 after the record run: SIGNOFF PASS, 30 checks, the record check comparing 18 figures with runs/signoff.csv; its verdict lines are in runs/release_1_1_engine_signoff_release.txt.
 
 Own checks
 ~~~~~~~~~~

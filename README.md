@@ -8,7 +8,7 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 
 ## Targets and results
 
-**Release 1.1 (commit 4f1e760) gives SIGNOFF PASS at both levels**, from one `make signoff` in a clean clone of commit 7e22106 with an empty build folder (4f1e760 changes only the hand-off's constraint writer, so that build stands for it); the tile also passes under `signoff run --release`, and the engine's `--release` run is recorded in runs/release_1_1.rst. Release 1.0 (commit af496cf) gave SIGNOFF PASS at both levels too. Figures below come from the release 1.1 run (the second run of runs/release_1_1.rst) unless the row names another run.
+**Release 1.1 (commit 4f1e760) gives SIGNOFF PASS at both levels**, from one `make signoff` in a clean clone of commit 7e22106 with an empty build folder (4f1e760 changes only the hand-off's constraint writer, so that build stands for it); both levels also pass under `signoff run --release`. Release 1.0 (commit af496cf) gave SIGNOFF PASS at both levels too. Figures below come from the release 1.1 run (the second run of runs/release_1_1.rst) unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -21,7 +21,7 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 | tile setup and hold | not negative | +30.2 ps at SS, +12.3 ps at FF | release 1.1 run |
 | tile clock latency, pin to flop | at most 350 ps | 178.6 to 207.3 ps at SS (skew 28.7 ps), 129.3 to 151.0 ps at TT (21.7 ps), 102.2 to 120.0 ps at FF (17.8 ps) | `checks/clock_tree.tcl`, release 1.1 run (the tile is byte-identical to release 1.0's) |
 | tile hold buffers | under 8% of cell area | 4.47% | `checks/hold_buffers.tcl`, release 1.1 run |
-| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release 1.1 run |
+| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with `--release`, 30 | release 1.1 run |
 | engine setup | not negative at SS | +2.2 ps (release 1.0: +23.4 ps) | release 1.1 run |
 | engine power | recorded | 129.4 mW at TT on the workload | release 1.1 run |
 | engine hold | not negative at SS, TT and FF | +31.7 ps at SS, +16.1 ps at TT, +6.4 ps at FF, in both modes | release 1.1 run |
@@ -41,7 +41,7 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 The RTL is frozen (commit a14861a). The reference model, the engine testbench, coverage and the mutation bars pass at both levels.
 
 - **Tile (`bge_tile`): signed off** in release 1.0 and again in release 1.1 (`--record` and `--release`).
-- **Engine (`bge_engine`): signed off** in release 1.0 and again in release 1.1 (`--record`; its `--release` run is recorded in runs/release_1_1.rst). Its setup margin at SS is +2.2 ps, on a bank-update adder path inside the top.
+- **Engine (`bge_engine`): signed off** in release 1.0 and again in release 1.1 (`--record`, 29 checks, and `--release`, 30). Its setup margin at SS is +2.2 ps, on a bank-update adder path inside the top.
 - **Own checks** (`checks/`, `make own-checks`, 14): all 14 passed in the release 1.1 run, the tile views against flat timing included.
 - **Hand-off**: `make handoff` and `make handoff-model-check` pass on the release 1.1 build at commit 4f1e760, whose clean manifest is runs/release_1_1_handoff_manifest.txt.
 
@@ -66,7 +66,6 @@ Results against release 1.0, each from the release 1.1 run unless named: engine 
 Open after release 1.1:
 
 - setup at SS keeps only +2.2 ps in the engine, on a path from the bank's collector register through an XOR with a fanout of 21 into a bank-update adder stage; release 1.0 kept +23.4 ps
-- the engine's `signoff run --release` on the release 1.1 build, if runs/release_1_1.rst does not give its verdict
 
 `make signoff` exits with an error (status 2) while any sign-off or own check fails, and with 0 when all pass.
 
