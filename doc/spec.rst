@@ -165,7 +165,7 @@ ring     ``ring_clk``  10 ns               asynchronous to ``clk``
 
 Uncertainty is 40 ps for setup and 10 ps for hold on both clocks in both modes. The modes are ``func`` and ``shift``; in ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz.
 
-``rst_n`` and ``ring_rst_n`` each pass a two-flop synchronizer of their own clock. All registers reset synchronously, since ASAP7 has no scan flop with an asynchronous reset, and every clock-gate enable is forced on during reset so that gated registers see it. The top's synchronized compute reset reaches each tile through one register placed beside the tile and one more inside it, so the tiles leave reset two cycles after the top, before any slot can reach them. The ring and the compute domain exchange only the ``STATUS`` snapshot (a four-phase handshake whose data is held while the request is up) and the ``CONTROL`` clear (a four-phase handshake). A reset of one domain leaves the other running; the interface lists what each side shows.
+``rst_n`` and ``ring_rst_n`` each pass a two-flop synchronizer of their own clock. All registers reset synchronously, since ASAP7 has no scan flop with an asynchronous reset, and every clock-gate enable is forced on during reset so that gated registers see it. The top's synchronized compute reset reaches each tile through one register placed beside the tile and one more inside it, so the tiles leave reset two cycles after the top, before any slot can reach them. The ring and the compute domain exchange only the ``STATUS`` snapshot (a four-phase handshake whose data changes only while request and acknowledge are both 0, and so is held while the ring side may copy it, in reset too) and the ``CONTROL`` clear (a four-phase handshake). A reset of one domain leaves the other running; the interface lists what each side shows.
 
 Crossings between ``clk`` and ``ring_clk``, and the reset pins, are bounded by ``set_max_delay`` of one compute period with the hold check removed. Pass-start and mode controls change during a job and reach every PE, so they travel as lane tags and are timed single-cycle. No path inside one clock is false or multicycle.
 

@@ -51,16 +51,36 @@ module ring_node
     .q(status_acknowledge)
   );
 
-  // the reset value reads as compute_reset, since the ring may still be copying when a reset starts
+  // The snapshot changes only in a cycle in which request and acknowledge are both 0, since the
+  // ring side may copy it at any time from the rise of the request until the acknowledge has fallen.
+  // A reset drops the request; the reset value is written once the handshake is back at rest.
   always_ff @(posedge clk) begin
     if (reset) begin
       status_request <= 1'b0;
-      status_data <= 18'b10;
     end else if (!status_request && !status_acknowledge) begin
       status_request <= 1'b1;
-      status_data <= {pass_count, 1'b0, dg_overrun};
     end else if (status_request && status_acknowledge) begin
       status_request <= 1'b0;
+    end
+    if (!status_request && !status_acknowledge) begin
+      status_data <= reset ? 18'b10 : {pass_count, 1'b0, dg_overrun};
+    end
+  end
+
+  // check of that rule in simulation, from the first reset on; synthesis ignores assertions
+  logic        status_checked;
+  logic        status_was_idle;
+  logic [17:0] status_before;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      status_checked <= 1'b1;
+    end
+    status_was_idle <= !status_request && !status_acknowledge;
+    status_before <= status_data;
+    if (status_checked && status_data != status_before) begin
+      status_held : assert (status_was_idle)
+        else $error("ring_node: STATUS snapshot changed while the request or the acknowledge was up");
     end
   end
 
