@@ -29,7 +29,7 @@ port                    dir  width        clock                                 
 ``wg_last``             out  1            clk                                           last word of a read-back
 ``ring_in_valid``       in   1            ring_clk                                      ring packet arriving
 ``ring_in_data``        in   48           ring_clk                                      ring packet
-``ring_out_valid`` out  1    ring_clk     ring packet leaving
+``ring_out_valid``      out  1            ring_clk                                      ring packet leaving
 ``ring_out_data``       out  48           ring_clk                                      ring packet
 ``scan_en``             in   1            scan shift enable, 0 in functional mode
 ``scan_in``             in   SCAN_CHAINS  scan chain inputs
@@ -77,12 +77,12 @@ The engine holds two pass buffers. ``op_ready`` is 1 while the buffer being fill
 Data-gradient output
 --------------------
 
-For every pass with ``dg`` the engine presents ``rows`` rows on ``dg_data``, one per cycle with no gaps, in row order. Row b holds ``dX[b][c]`` for c = 0 to ``PE_COLUMNS`` - 1 as BF16 in bits 16c+15:16c; the upper bits are 0 when ``PE_COLUMNS`` is below 8. The last row of the pass has ``dg_last`` = 1. On that row ``dg_more`` is 1 when another pass with ``dg`` has already been launched, and 0 otherwise. ``dg_more`` is 0 on every other row.
+For every pass with ``dg`` the engine presents ``rows`` rows on ``dg_data``, one per cycle with no gaps, in row order. Row b holds ``dX[b][c]`` for c = 0 to ``PE_COLUMNS`` - 1 as BF16 in bits 16c+15:16c; the upper bits are 0 when ``PE_COLUMNS`` is below 8. The last row of the pass has ``dg_last`` = 1. On that row ``dg_more`` is 1 when another pass with ``dg`` was launched in an earlier cycle, and 0 otherwise. ``dg_more`` is 0 on every other row.
 
 The array cannot stall, so the output does not wait for ``dg_ready``. The consumer must follow these rules:
 
 * ``dg_ready`` must not depend on ``dg_valid``.
-* A pass with ``dg`` is launched only in a cycle after one in which ``dg_ready`` was 1. Once it is launched, the consumer must keep ``dg_ready`` at 1 until it takes the row with ``dg_last`` = 1 and ``dg_more`` = 0.
+* A pass with ``dg`` is launched only in a cycle after one in which ``dg_ready`` was 1. Once ``dg_ready`` is 1, the consumer must keep it at 1 until it takes a row with ``dg_last`` = 1 and ``dg_more`` = 0.
 * After taking that row, the consumer may drop ``dg_ready``. No pass with ``dg`` is launched in the cycle in which that row is presented, nor in the cycle after it, so no row of a later pass can reach a consumer that has dropped ``dg_ready`` without warning.
 
 A row presented while ``dg_ready`` is 0 is lost, and the sticky ``dg_overrun`` flag in ``STATUS`` is set. Later rows are presented as scheduled. The first row of a pass appears ``16 + PE_COLUMNS + 4`` cycles after the first buffer read of the pass (28 for 8 columns). The first buffer read is 1 cycle after the transfer of the last data beat when nothing else holds the pass back (see the plan, Pass launch).
@@ -139,29 +139,29 @@ A node handles each arriving packet as follows:
 
 Registers:
 
-=======  ===========  ==================================  ======================================================================================
+=======  ===========  ==================================  ==========================================================================================================
 address  name         access                              content
-=======  ===========  ==================================  ======================================================================================
-0        ``ID``       read                                0x42474531
+=======  ===========  ==================================  ==========================================================================================================
+0        ``ID``       read                                0x42474531; writes are ignored
 1        ``SCRATCH``  r/w                                 32 bits, 0 after a ring reset
-2        ``STATUS``   read                                bit 0 ``dg_overrun``, bit 1 ``compute_reset``, bits 31:16 ``pass_count``, other bits 0
+2        ``STATUS``   read                                bit 0 ``dg_overrun``, bit 1 ``compute_reset``, bits 31:16 ``pass_count``, other bits 0; writes are ignored
 3        ``CONTROL``  write                               bit 0: writing 1 clears ``dg_overrun``; reads return 0
 4-15     none         reads return 0, writes are ignored
-=======  ===========  ==================================  ======================================================================================
+=======  ===========  ==================================  ==========================================================================================================
 
 ``dg_overrun`` is set when a data-gradient row is lost and cleared by ``CONTROL`` or a compute reset. ``pass_count`` counts passes launched since the compute reset, modulo 65,536. ``STATUS`` is a copy that the ring node refreshes from the compute domain through a handshake; a read returns a copy taken at most 8 ``ring_clk`` cycles earlier. A ``CONTROL`` clear takes effect in the compute domain within 8 ``ring_clk`` cycles of the write.
 
 Resets
 ------
 
-Each reset pin passes a two-flop synchronizer of its own clock, and all registers behind it reset synchronously. The clock must run while reset is asserted. Either reset must be held low for at least four cycles of its clock.
+Each reset pin passes a two-flop synchronizer of its own clock, and all registers behind it reset synchronously. The clock must run while reset is asserted. ``ring_clk`` may stop while ``ring_rst_n`` is high; the compute domain does not depend on it. Either reset must be held low for at least four cycles of its clock.
 
-=========================  ========================================================================================================================================================================================================================================================================================================================================================================================================================
+=========================  =========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 reset                      what is seen
-=========================  ========================================================================================================================================================================================================================================================================================================================================================================================================================
-compute (``rst_n`` low)    ``op_ready``, ``dg_valid`` and ``wg_valid`` are 0 from the second ``clk`` edge after ``rst_n`` is sampled low; every pass in the buffers or the array is dropped; the weight-gradient banks count as +0 everywhere; weights read as +0; ``dg_overrun`` and ``pass_count`` are cleared. The ring keeps running, and ``STATUS`` reads 0x00000002 while the reset lasts (within 8 ``ring_clk`` cycles of its start and end)
-ring (``ring_rst_n`` low)  ``ring_out_valid`` is 0 and arriving packets are dropped; ``SCRATCH`` is cleared. The compute domain keeps running; a ``CONTROL`` clear in flight is either done once or not at all
-=========================  ========================================================================================================================================================================================================================================================================================================================================================================================================================
+=========================  =========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
+compute (``rst_n`` low)    ``op_ready``, ``dg_valid`` and ``wg_valid`` are 0 from the second ``clk`` edge after ``rst_n`` is sampled low; every pass in the buffers or the array is dropped; the weight-gradient banks count as +0 everywhere; weights read as +0; ``dg_overrun`` and ``pass_count`` are cleared. The ring keeps running, and ``STATUS`` reads 0x00000002 while the reset lasts (within 8 ``ring_clk`` cycles of its start and end); a ``CONTROL`` clear in flight is either done once or not at all
+ring (``ring_rst_n`` low)  from the second ``ring_clk`` edge after ``ring_rst_n`` is sampled low, ``ring_out_valid`` is 0 and arriving packets are dropped; ``SCRATCH`` is cleared. The compute domain keeps running; a ``CONTROL`` clear in flight is either done once or not at all
+=========================  =========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
 After a compute reset ends, the first pass may be offered at once: ``op_valid`` may be 1 during the reset, and the beat is taken in the first cycle in which ``op_ready`` is 1. After a ring reset ends, a packet arriving in the first ``ring_clk`` cycle with the synchronized reset released is handled.
 

@@ -127,7 +127,7 @@ A pass is launched in the cycle R of its first buffer read. Passes launch in the
 5. When Q has ``wg``, the bank it will accumulate into holds no closed result whose read-back is waiting or running.
 6. When Q has ``dg``, ``dg_ready`` was 1 in cycle R' - 1, and no row with ``dg_last`` = 1 and ``dg_more`` = 0 is presented in cycle R' - 1 or R'.
 
-On an idle engine R = A + 1, where A is the cycle in which the last data beat is transferred. ``pass_count`` counts launches.
+On an idle engine R = A + 1, or W + 8 for a pass that loads weights when that is later, where A is the cycle in which the last data beat is transferred and W the cycle of its last weight beat. ``pass_count`` counts launches.
 
 Operand buffers
 ~~~~~~~~~~~~~~~
@@ -151,7 +151,7 @@ Bank roles and read-back
 
 Bank 0 accumulates after a compute reset. A pass with ``wg`` takes the accumulating bank at its launch, and a closing pass hands the role to the other bank for every pass launched after it. Rule 5 of the pass launch keeps a pass with ``wg`` waiting until that bank's own read-back has ended, so a bank accumulates only while all its written flags are clear or set by the current job. The two banks are separate macros, so the last writes of a closing pass and the first reads of the next pass's update may overlap in time.
 
-When the update of a closing pass has written its last word and no read-back is running, the read-back of the closed bank starts in the next cycle (E + 61 at the earliest). The read-back reads one word per cycle while the skid buffer has room, and the first word is on ``wg_data`` two cycles after its read (E + 63 at the earliest). Each block's flag is cleared as it is read. A 256-row pass with weight load and close on an idle engine therefore shows its first read-back word 323 cycles after the transfer of its last data beat.
+When the update of a closing pass has written its last word and no read-back is running, the read-back of the closed bank starts in the next cycle (E + 61 at the earliest). A read-back ends in the cycle after its last bank read, though up to three of its words may still wait in the skid buffer for ``wg_ready``; a pass with ``wg`` that waits for it then launches, and a read-back that waits for it makes its first read, in the next cycle. The read-back reads one word per cycle while the skid buffer has room, and the first word is on ``wg_data`` two cycles after its read (E + 63 at the earliest). Each block's flag is cleared as it is read. A 256-row pass with weight load and close on an idle engine therefore shows its first read-back word 323 cycles after the transfer of its last data beat.
 
 Clocks and resets
 -----------------
