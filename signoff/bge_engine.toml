@@ -72,6 +72,14 @@ top = "bge_engine_tb"
 files = ["tb/bge_engine_tb.sv", "tests/clock_gates/clock_gate_watch.sv"]
 plusargs = ["+test=latency"]
 
+# The STATUS age watch fails a read younger than the crossing's two synchronizer flops and copy
+# register allow, which a snapshot reloaded during the handshake gives. It reads the bench's own
+# history, so it too runs as a bench of its own.
+[[extra_bench]]
+top = "bge_engine_tb"
+files = ["tb/bge_engine_tb.sv", "tests/status_age/status_age_watch.sv"]
+plusargs = ["+test=dg_ready", "+test=ring", "+test=compute_reset", "+test=ring_reset"]
+
 # bump feed points, written by flow/bge_engine/pdn.tcl (build/bge_engine/bumps.toml)
 [power]
 sources.VDD = [
