@@ -22,7 +22,17 @@ set hold(route_attempts) 3
 # stage's timing read them just over it.
 set slew(limit) 320
 set slew(margin) 10
-set slew(rounds) 3
+set slew(rounds) 4
+# Where the driver's own pin is fast and its loads are slow, the wire is at fault and a stronger driver does
+# not help: a buffer halfway to the slow loads takes them over. So it does where no stronger master exists,
+# as for the adders' XOR2x2 outputs, whose wires of up to 90 um read 444 ps in the run of commit f4a9dc7.
+set slew(buffer) BUFx4f_ASAP7_75t_L
+set slew(splits) 0
+
+# Setup: paths under the margin after the slew repair are repaired by sizing and buffering before the hold
+# buffers go in. In the run of commit f4a9dc7 the routed engine read -10.0 ps at SS on a bank-update adder
+# path, 131 ps of it in the wire behind one of those XOR gates.
+set setup(margin) 5
 
 proc finish {file} {
   close $file
@@ -85,6 +95,29 @@ proc stronger {inst} {
   return $best
 }
 
+# a buffer driving the slow loads, halfway between the driver and their centre, or beside a weak driver
+proc split_net {driver loads weak} {
+  global slew block
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set sum_x 0
+  set sum_y 0
+  foreach pin $loads {
+    lassign [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set share [expr {$weak ? 0.0 : 0.5}]
+  set x [expr {($driver_x + $share * ($sum_x / double([llength $loads]) - $driver_x)) / $dbu}]
+  set y [expr {($driver_y + $share * ($sum_y / double([llength $loads]) - $driver_y)) / $dbu}]
+  # insert_buffer crashes while making a name of its own
+  incr slew(splits)
+  set buffer [insert_buffer -buffer_cell $slew(buffer) -net [get_nets -of_objects [get_pins [lindex $loads 0]]] \
+    -load_pins [get_pins $loads] -location [list $x $y] -buffer_name slew_buffer_$slew(splits) \
+    -net_name slew_net_$slew(splits)]
+  return [format "%s at %.1f %.1f" [get_full_name $buffer] $x $y]
+}
+
 proc repair_slew {file} {
   global slew block
   set target [expr {$slew(limit) - $slew(margin)}]
@@ -102,19 +135,30 @@ proc repair_slew {file} {
         puts $file [format "slew %.1f ps at %s: net driven by a port, left" $value $pin]
         continue
       }
-      dict lappend drivers [$driver getInst] [format "%s %.1f ps" $pin $value]
+      dict lappend drivers $driver $pin
     }
     set changed 0
-    dict for {inst loads} $drivers {
+    dict for {driver slow} $drivers {
+      set inst [$driver getInst]
       set old [[$inst getMaster] getName]
-      set master [stronger $inst]
-      if {$master eq "NULL"} {
-        puts $file "slew round $round: [$inst getName] ($old) has no stronger master, at [join $loads {, }]"
+      set loads [lmap pin $slow {expr {[sta::sta_to_db_pin [get_pins $pin]] ne $driver ? $pin : [continue]}}]
+      set at [join [lmap pin $slow {format "%s %.1f ps" $pin [dict get $pins $pin]}] {, }]
+      set master NULL
+      set weak [expr {[llength $loads] < [llength $slow]}]
+      if {$weak || ![llength $loads]} {
+        set master [stronger $inst]
+      }
+      if {$master ne "NULL"} {
+        $inst swapMaster $master
+        puts $file "slew round $round: [$inst getName] $old to [$master getName], at $at"
+      } elseif {[llength $loads]} {
+        set location [split_net $driver $loads $weak]
+        puts $file "slew round $round: [$inst getName] ($old) net split by $location, at $at"
+      } else {
+        puts $file "slew round $round: [$inst getName] ($old) has no stronger master, at $at"
         continue
       }
-      $inst swapMaster $master
       incr changed
-      puts $file "slew round $round: [$inst getName] $old to [$master getName], at [join $loads {, }]"
     }
     flush $file
     if {!$changed} break
@@ -130,15 +174,15 @@ file delete $build/reports/hold_nets.txt
 report_slacks $file before
 set slew_before [slew_pins [expr {$slew(limit) - $slew(margin)}]]
 set_max_transition $slew(limit) [current_design]
-if {[sta::worst_slack -min] >= $hold(margin) && ![dict size $slew_before]} {
+if {[sta::worst_slack -min] >= $hold(margin) && [sta::worst_slack -max] >= $setup(margin) && ![dict size $slew_before]} {
   puts $file "no change"
   finish $file
   return
 }
 list_misses $file "hold misses"
 
-# Hold repair inserts buffers and delay cells only; setup stays met at every corner. Before it, the drivers of
-# nets near the slew limit are strengthened.
+# Hold repair inserts buffers and delay cells only; setup stays met at every corner. Before it, nets near the
+# slew limit get a stronger driver or a buffer, and setup is repaired.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -146,6 +190,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_slew $file
 set_max_transition $slew(limit) [current_design]
+if {[sta::worst_slack -max] < $setup(margin)} {
+  repair_timing -setup -setup_margin $setup(margin) -skip_gate_cloning -skip_pin_swap
+  report_slacks $file "setup repaired"
+}
 repair_hold $hold(margin) -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_vt_swap -skip_crit_vt_swap
 
 # Legalisation moves only the cells that repair added or resized: the others are locked around it.
