@@ -29,6 +29,12 @@ set slew(rounds) 4
 set slew(buffer) BUFx4f_ASAP7_75t_L
 set slew(splits) 0
 
+# Clock pins: the tree can leave a register on a trunk net far from its driver, where its clock pin reads
+# over sign-off's 60 ps at TT (121.7 ps on bank.reader.entry_data[0][160], 66 um from its driver, in the run
+# of commit 25a7552). Such a register moves to the nearest leaf buffer that the same net drives, which also
+# gives it the latency of its neighbours.
+set clock_slew(target) 55
+
 # Setup: paths under the margin after the slew repair are repaired by sizing and buffering before the hold
 # buffers go in. In the run of commit f4a9dc7 the routed engine read -10.0 ps at SS on a bank-update adder
 # path, 131 ps of it in the wire behind one of those XOR gates.
@@ -118,6 +124,62 @@ proc split_net {driver loads weak} {
   return [format "%s at %.1f %.1f" [get_full_name $buffer] $x $y]
 }
 
+# registers' clock pins over the target at TT
+proc clock_slew_pins {} {
+  global clock_slew
+  set_max_transition -clock_path $clock_slew(target) [all_clocks]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner typical
+  set text [sta::redirect_string_end]
+  set_max_transition -clock_path $::slew(limit) [all_clocks]
+  set pins {}
+  foreach {- pin limit slew} [regexp -all -inline -line {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    if {abs($limit - $clock_slew(target)) < 0.05} {
+      dict set pins $pin $slew
+    }
+  }
+  return $pins
+}
+
+proc repair_clock_pins {file} {
+  global block clock_slew
+  set moved {}
+  dict for {pin value} [clock_slew_pins] {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set net [$iterm getNet]
+    if {[matches_any {BUF* INV* CKINV*} [[[$iterm getInst] getMaster] getName]]} {
+      puts $file [format "clock pin %s %.1f ps at TT: a tree cell, left" $pin $value]
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set best NULL
+    foreach load [$net getITerms] {
+      set child [$load getInst]
+      if {[$load isOutputSignal] || ![string match BUF* [[$child getMaster] getName]]} continue
+      set leaf [[output_of $child] getNet]
+      if {$leaf eq "NULL" || [llength [$leaf getITerms]] < 2} continue
+      lassign [$child getLocation] child_x child_y
+      set distance [expr {abs($child_x - $x) + abs($child_y - $y)}]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq "NULL"} {
+      puts $file [format "clock pin %s %.1f ps at TT: no leaf buffer on %s, left" $pin $value [$net getName]]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    lappend moved $net $best
+    puts $file [format "clock pin %s %.1f ps at TT: from %s to %s, %.1f um from its driver" $pin $value \
+      [$net getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+  puts $file "[dict size [clock_slew_pins]] clock pins over $clock_slew(target) ps at TT left"
+  flush $file
+  return $moved
+}
+
 proc repair_slew {file} {
   global slew block
   set target [expr {$slew(limit) - $slew(margin)}]
@@ -174,7 +236,8 @@ file delete $build/reports/hold_nets.txt
 report_slacks $file before
 set slew_before [slew_pins [expr {$slew(limit) - $slew(margin)}]]
 set_max_transition $slew(limit) [current_design]
-if {[sta::worst_slack -min] >= $hold(margin) && [sta::worst_slack -max] >= $setup(margin) && ![dict size $slew_before]} {
+if {[sta::worst_slack -min] >= $hold(margin) && [sta::worst_slack -max] >= $setup(margin) && ![dict size $slew_before]
+    && ![dict size [clock_slew_pins]]} {
   puts $file "no change"
   finish $file
   return
@@ -188,6 +251,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+set clock_nets [repair_clock_pins $file]
 repair_slew $file
 set_max_transition $slew(limit) [current_design]
 if {[sta::worst_slack -max] < $setup(margin)} {
@@ -221,6 +285,9 @@ proc destroy_wires {nets} {
   }
 }
 set touched {}
+foreach net $clock_nets {
+  dict set touched [$net getName] $net
+}
 set added 0
 set changed 0
 foreach inst [$block getInsts] {
