@@ -32,8 +32,9 @@ set slew(splits) 0
 # Clock pins: the tree can leave a register on a trunk net far from its driver, where its clock pin reads
 # over sign-off's 60 ps at TT (121.7 ps on bank.reader.entry_data[0][160], 66 um from its driver, in the run
 # of commit 25a7552). Such a register moves to the nearest leaf buffer that the same net drives, which also
-# gives it the latency of its neighbours.
-set clock_slew(target) 55
+# gives it the latency of its neighbours. The pins are read at SS, where that pin read 125.6 ps and the
+# tree's leaf pins up to 60.5 ps.
+set clock_slew(target) 65
 
 # Setup: paths under the margin after the slew repair are repaired by sizing and buffering before the hold
 # buffers go in. In the run of commit f4a9dc7 the routed engine read -10.0 ps at SS on a bank-update adder
@@ -124,18 +125,15 @@ proc split_net {driver loads weak} {
   return [format "%s at %.1f %.1f" [get_full_name $buffer] $x $y]
 }
 
-# registers' clock pins over the target at TT
+# flops' clock pins over the target at the slowest corner
 proc clock_slew_pins {} {
   global clock_slew
-  set_max_transition -clock_path $clock_slew(target) [all_clocks]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -corner typical
-  set text [sta::redirect_string_end]
-  set_max_transition -clock_path $::slew(limit) [all_clocks]
   set pins {}
-  foreach {- pin limit slew} [regexp -all -inline -line {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $text] {
-    if {abs($limit - $clock_slew(target)) < 0.05} {
-      dict set pins $pin $slew
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_slew(target)
+        && [matches_any {DFF* SDF*} [[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} {
+      dict set pins [get_full_name $pin] $slew
     }
   }
   return $pins
@@ -147,10 +145,6 @@ proc repair_clock_pins {file} {
   dict for {pin value} [clock_slew_pins] {
     set iterm [sta::sta_to_db_pin [get_pins $pin]]
     set net [$iterm getNet]
-    if {[matches_any {BUF* INV* CKINV*} [[[$iterm getInst] getMaster] getName]]} {
-      puts $file [format "clock pin %s %.1f ps at TT: a tree cell, left" $pin $value]
-      continue
-    }
     lassign [[$iterm getInst] getLocation] x y
     set best NULL
     foreach load [$net getITerms] {
@@ -166,16 +160,16 @@ proc repair_clock_pins {file} {
       }
     }
     if {$best eq "NULL"} {
-      puts $file [format "clock pin %s %.1f ps at TT: no leaf buffer on %s, left" $pin $value [$net getName]]
+      puts $file [format "clock pin %s %.1f ps: no leaf buffer on %s, left" $pin $value [$net getName]]
       continue
     }
     $iterm disconnect
     $iterm connect $best
     lappend moved $net $best
-    puts $file [format "clock pin %s %.1f ps at TT: from %s to %s, %.1f um from its driver" $pin $value \
+    puts $file [format "clock pin %s %.1f ps: from %s to %s, %.1f um from its driver" $pin $value \
       [$net getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
-  puts $file "[dict size [clock_slew_pins]] clock pins over $clock_slew(target) ps at TT left"
+  puts $file "[dict size [clock_slew_pins]] clock pins over $clock_slew(target) ps left"
   flush $file
   return $moved
 }
