@@ -131,8 +131,8 @@ proc clock_slew_pins {} {
   set pins {}
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
-    if {$slew > $clock_slew(target)
-        && [matches_any {DFF* SDF*} [[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {$slew > $clock_slew(target) && [matches_any {DFF* SDF*} [$master getName]]} {
       dict set pins [get_full_name $pin] $slew
     }
   }
