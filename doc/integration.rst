@@ -1,7 +1,7 @@
 Hornblende-BGE integration notes
 ================================
 
-The engine ``bge_engine`` is delivered as one hardened block of 352.89 um square, with 16 copies of the hardened tile ``bge_tile`` and six SRAM macros inside it. The chip places 96 engines. This page gives what chip integration needs beyond the ports and registers of the Hornblende-BGE interface. The engine is signed off: its sign-off ends in SIGNOFF PASS in the run records Release 1.0 and Release 1.1 (second run). The views described here are those of release 1.1. What stays open is listed under Known limits.
+The engine ``bge_engine`` is delivered as one hardened block of 352.89 um square, with 16 copies of the hardened tile ``bge_tile`` and six SRAM macros inside it. The chip places 96 engines. This page gives what chip integration needs beyond the ports and registers of the Hornblende-BGE interface. The engine is signed off: its sign-off ends in SIGNOFF PASS in the run records Release 1.0, Release 1.1 (second run) and STATUS crossing (release 1.2). The views described here are those of release 1.1. What stays open is listed under Known limits.
 
 Deliverables
 ------------
@@ -44,7 +44,7 @@ ring     ``ring_clk``  10 ns               40 ps setup, 10 ps hold          asyn
 
 Both clock pins are on the north edge. Both clocks must run while their reset is asserted, and each reset must be held for at least four cycles of its clock. ``rst_n`` and ``ring_rst_n`` each pass a two-flop synchronizer of their own clock, so they may be driven from any clock or none. Each is bounded by a maximum delay of 1.25 ns from the pin with the hold check removed, and so are the crossings between the two clocks.
 
-The engine's tree balances its registers and memories to the arrival at the tile flops. The mean clock arrival at the engine's registers was 415 ps at SS, with 53 ps of skew, in the run record Engine sign-off. The tile's own mean was 192 ps at SS in the run record Tile sign-off.
+The engine's tree balances its registers and memories to the arrival at the tile flops. The mean clock arrival at the engine's registers is 436 ps at SS, with 66 ps of skew, in the release 1.2 run (run record STATUS crossing). The tile's own mean was 192 ps at SS in the run record Tile sign-off.
 
 Timing
 ------
@@ -124,16 +124,14 @@ The engine is fed from bumps on a 50 um grid for each net, the ``VSS`` grid offs
 
 The static IR drop target is 3% of the supply, shared as 1% inside the tile and 2% at the engine.
 
-=========================  ==================  ==================  ==================
-rail                       tile                engine              sum against 3%
-=========================  ==================  ==================  ==================
-worse of the two rails     0.17% (Tile         1.36%, 9.5 mV       1.53%
-                           sign-off)           (Engine sign-off)
-``VDD``                    not yet measured    not yet measured    not yet measured
-``VSS``                    not yet measured    not yet measured    not yet measured
-=========================  ==================  ==================  ==================
+==========  ==================  ==================  ==================
+rail        tile                engine              sum against 3%
+==========  ==================  ==================  ==================
+``VDD``     0.17%, 1.2 mV       1.10%, 7.7 mV       1.27%
+``VSS``     0.16%, 1.2 mV       1.31%, 9.2 mV       1.47%
+==========  ==================  ==================  ==================
 
-The run records give one figure for each level, that of the worse rail, so the split between the rails counts as not yet measured. The sum adds the worst point of each level and so bounds the drop at any tile cell. Both analyses take the bump points as ideal supplies, and the package and the chip's own grid are not included. The engine drew 129.5 mW in the workload of the run record Engine sign-off, 114.4 mW of it in the tiles and memories, and the tile drew 5.35 mW in the run record Tile sign-off.
+The figures are those of the release 1.2 run, in the run record STATUS crossing. The sum adds the worst point of each level and so bounds the drop at any tile cell. Both analyses take the bump points as ideal supplies, and the package and the chip's own grid are not included. In the same run the engine drew 129.4 mW in the workload, 114.4 mW of it in the tiles and memories, and the tile drew 5.35 mW.
 
 Tile abutment and pin order
 ---------------------------
@@ -184,12 +182,11 @@ Known limits
 =========================  ======================================================================  =====================
 item                       figure                                                                  source
 =========================  ======================================================================  =====================
-engine hold at FF          the release 1.1 engine reads +6.4 ps in flat timing across the tiles,   Release 1.1
-                           as through the views; the release 1.0 engine read +0.2 ps flat (+0.1
-                           ps in sign-off through the new tile views)
-engine setup at SS         the release 1.1 engine keeps +2.2 ps (flat timing), on a bank-update    Release 1.1
-                           adder path inside the top; release 1.0 kept +23.4 ps
-tile views against flat    within 6.3 ps at SS, TT and FF in both modes on the release 1.1         Release 1.1
+engine hold at FF          the release 1.2 engine reads +4.7 ps in flat timing across the tiles,   STATUS crossing
+                           as through the views, at a bank-update write into a memory
+engine setup at SS         the release 1.2 engine keeps +5.6 ps (flat timing), on a bank-update    STATUS crossing
+                           adder path inside the top
+tile views against flat    within 5.5 ps at SS, TT and FF in both modes on the release 1.2         STATUS crossing
                            engine, the views on the safe side at the worst pin
 hand-off SDC on a black    the budgets name internal register pins, so a timer that reads the      hand-off model check
 box                        engine as a black box must move them by the insertion (about 330 ps

@@ -202,10 +202,10 @@ hold buffers          under 8% of cell area
 Verification
 ------------
 
-The reference model (``model/``) is bit-exact and follows the order of additions above. It writes the test cases in ``tests/cases/`` with the expected outputs and, for an idle engine, the cycle of each port event. The engine testbench is self-checking, tests every tile where it stands, and prints ``FIGURE pass_cycles``, ``FIGURE first_dgrad_cycles`` and ``FIGURE rows_per_cycle``. Its runs cover the sustained workload, back-to-back 256-row WG passes, short WG passes after a long one, bank reuse across closes, special values, DG-only and WG-only passes, ``dg_ready`` held low at launch and dropped inside a pass, read-back back-pressure with a close waiting, each reset alone in mid-traffic followed by an access on every port in the first cycle after it, and ring access across the crossing. The adder's flush is tested at unit level.
+The reference model (``model/``) is bit-exact and follows the order of additions above. It writes the test cases in ``tests/cases/`` with the expected outputs and, for an idle engine, the cycle of each port event. The engine testbench is self-checking, tests every tile where it stands, and prints ``FIGURE pass_cycles``, ``FIGURE first_dgrad_cycles`` and ``FIGURE rows_per_cycle``. Its runs cover the sustained workload, back-to-back 256-row WG passes, short WG passes after a long one, bank reuse across closes, special values, DG-only and WG-only passes, ``dg_ready`` held low at launch and dropped inside a pass, read-back back-pressure with a close waiting, each reset alone in mid-traffic followed by an access on every port in the first cycle after it, and ring access across the crossing. The adder's flush is tested at unit level. An assertion in the ring node fails any simulation in which the ``STATUS`` data changes after an edge at which its request or acknowledge was up.
 
 RTL freeze
 ----------
 
-The RTL is frozen as of commit a14861a, which added the reset register beside each tile. ``rtl/`` is the golden source, and the frozen scripts stay as they are so that ``make`` rebuilds the frozen database. A later change to the design's function is made in ``rtl/`` with its reason in the commit, the layout takes it as a scripted ECO on the routed database, and the sign-off equivalence check compares the result with ``rtl/``. The hand-off carries the RTL beside the netlist, so the netlist never differs from its RTL source. The die outlines at the specified utilization are 68.032 um square for the tile and 352.89 um square for the engine.
+The RTL is frozen as of commit f4a9dc7, whose ``STATUS`` source keeps its data still while the ring side may copy it. ``rtl/`` is the golden source, and the frozen scripts stay as they are so that ``make`` rebuilds the frozen database. A later change to the design's function is made in ``rtl/`` with its reason in the commit, the layout takes it as a scripted ECO on the routed database or in a new run of the flow, and the sign-off equivalence check compares the result with ``rtl/``. The hand-off carries the RTL beside the netlist, so the netlist never differs from its RTL source. The die outlines at the specified utilization are 68.032 um square for the tile and 352.89 um square for the engine.
 

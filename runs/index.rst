@@ -46,4 +46,8 @@ release-1-1-engine    bge_engine  final         +2.2      0         +6.4       0
 slew-trial            bge_engine  sign-off      +2.2      0         +6.4       -         -      -           Release 1.1
 release-1-1-2-tile    bge_tile    sign-off      +30.2     0         +12.3      0         0      2,627       Release 1.1
 release-1-1-2-engine  bge_engine  sign-off      +2.2      0         +6.4       0         0      4,572       Release 1.1
+mutants-status-age    bge_engine  function      -         -         -          -         -      -           STATUS crossing
+status-routed         bge_engine  detail route  -16.0     -         -12.8      0         0      -           STATUS crossing
+release-1-2-tile      bge_tile    sign-off      +30.2     0         +12.3      0         0      2,627       STATUS crossing
+release-1-2-engine    bge_engine  sign-off      +5.6      0         +4.7       0         0      4,612       STATUS crossing
 ====================  ==========  ============  ========  ========  =========  ========  =====  ==========  ===============================

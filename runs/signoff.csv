@@ -2,19 +2,19 @@ name,figure,value
 bge_engine,bench_first_dgrad_cycles,28
 bge_engine,bench_pass_cycles,323
 bge_engine,bench_rows_per_cycle,0.9922
-bge_engine,cell_area_um2,4572.48
+bge_engine,cell_area_um2,4611.83
 bge_engine,core_area_um2,123390
 bge_engine,die_area_um2,124531
 bge_engine,excepted_endpoints,100
 bge_engine,exceptions,14
-bge_engine,hold_slack_ns,0.006399
+bge_engine,hold_slack_ns,0.00468
 bge_engine,max_delays_ns,1.25
 bge_engine,period_ns,1.25
-bge_engine,power_mw,129.41
-bge_engine,setup_slack_ns,0.002238
-bge_engine,synth_cells,29016
+bge_engine,power_mw,129.367
+bge_engine,setup_slack_ns,0.005593
+bge_engine,synth_cells,29352
 bge_engine,timed_endpoints,28380
-bge_engine,wire_length_um,265913
+bge_engine,wire_length_um,283009
 bge_tile,bench_rows_per_cycle,0.9922
 bge_tile,cell_area_um2,2627.32
 bge_tile,core_area_um2,4164.12
