@@ -1,7 +1,7 @@
 Hornblende-BGE integration notes
 ================================
 
-The engine ``bge_engine`` is delivered as one hardened block of 352.89 um square, with 16 copies of the hardened tile ``bge_tile`` and six SRAM macros inside it. The chip places 96 engines. This page gives what chip integration needs beyond the ports and registers of the Hornblende-BGE interface. The engine is signed off: its sign-off ends in SIGNOFF PASS in the run records Release 1.0, Release 1.1 (second run) and STATUS crossing (release 1.2). The views described here are those of release 1.1. What stays open is listed under Known limits.
+The engine ``bge_engine`` is delivered as one hardened block of 352.89 um square, with 16 copies of the hardened tile ``bge_tile`` and six SRAM macros inside it. The chip places 96 engines. This page gives what chip integration needs beyond the ports and registers of the Hornblende-BGE interface. The engine is signed off: its sign-off ends in SIGNOFF PASS in the run records Release 1.0, Release 1.1 (second run) and STATUS crossing (release 1.2). The views described here are those of release 1.2. What stays open is listed under Known limits.
 
 Deliverables
 ------------
@@ -91,7 +91,7 @@ TT      516              0               0               0.0
 FF      516              0               0               0.0
 ======  ===============  ==============  ==============  ===============
 
-On the engine of the run record Release 1.1 (second run), the first built with the release 1.1 tile views, ``make handoff-model-check`` of commit 4f1e760 gave the same: 516 ports compared at each corner, none over 10 ps and none optimistic, the worst within 0.05 ps.
+On the engine of the run record Release 1.1 (second run), the first built with the release 1.1 tile views, ``make handoff-model-check`` of commit 4f1e760 gave the same: 516 ports compared at each corner, none over 10 ps and none optimistic, the worst within 0.05 ps. On the release 1.2 engine (run record STATUS crossing), ``make handoff-model-check`` of commit e92181e gave the same again, the worst within 0.05 ps.
 
 The single view of each corner that Release 1.0 handed off was optimistic at every one of the 322 outputs, by up to 23.8 ps at SS (265 ports over 10 ps), 16.7 ps at TT (14) and 13.0 ps at FF (2), since one table value cannot carry both arrivals.
 

@@ -138,3 +138,10 @@ scan shift                             passed at both levels
 =====================================  =====================================================================
 
 No earlier ECO script or metal-change patch exists in the tree, so none stands beside the flow.
+
+Release runs and hand-off
+-------------------------
+
+After the ``--record`` runs, in the same clone: ``signoff run signoff/bge_tile.toml --release -j 4`` gave SIGNOFF PASS, 28 checks (runs/release_1_2_tile_signoff_release.txt), and ``signoff run signoff/bge_engine.toml --release -j 8`` gave SIGNOFF PASS, 30 checks, the record check comparing 18 figures (runs/release_1_2_engine_signoff_release.txt). A release counts the design's bench alone, so its mutation check lists 108 among the survivors, with 26 of 30 and 17 of 20 in control caught.
+
+``make handoff`` and ``make handoff-model-check`` ran in a clean clone of commit e92181e whose ``build/`` was a link to this run's build: 47 files, every row of the manifest at e92181e with no ``-dirty`` row (runs/release_1_2_handoff_manifest.txt), and 516 ports compared at each of SS, TT and FF, none over 10 ps and none optimistic. ``make ci`` ran in another clean clone, of commit fa45003, with an empty ``HOME`` beside the engine's ``--release`` run: 12 passed, 0 failed, 857 s.

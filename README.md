@@ -8,46 +8,62 @@ The plan is in [doc/spec.rst](doc/spec.rst), the ports and registers in [doc/int
 
 ## Targets and results
 
-**Release 1.1 (commit 4f1e760) gives SIGNOFF PASS at both levels**, from one `make signoff` in a clean clone of commit 7e22106 with an empty build folder (4f1e760 changes only the hand-off's constraint writer, so that build stands for it); both levels also pass under `signoff run --release`. Release 1.0 (commit af496cf) gave SIGNOFF PASS at both levels too. Figures below come from the release 1.1 run (the second run of runs/release_1_1.rst) unless the row names another run.
+**Release 1.2 (commit fa45003) gives SIGNOFF PASS at both levels**, from `make signoff` in a clean clone on an engine build begun empty at commit f4a9dc7 and restarted from the hold stage as that stage changed (runs/status_crossing.rst); both levels also pass under `signoff run --release`. Release 1.1 (commit 4f1e760) and release 1.0 (commit af496cf) gave SIGNOFF PASS at both levels too. Figures below come from the release 1.2 run unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | 256-row pass, last beat to first read-back word | at most 340 cycles | 323 | bench `+test=latency`, commit 8b181e5 |
 | first data gradient after the first buffer read | at most 30 cycles | 28 | bench `+test=latency`, commit 8b181e5 |
-| sustained input | at least 0.99 rows per cycle | 0.9922 | bench `+test=workload`; release 1.1 run |
-| bench, coverage | all runs pass, 90% lines and branches | all runs, coverage passes | release 1.1 run, both levels |
-| mutants caught | 85% of 30, 70% of 20 in control | passes at both levels (engine: 86.7% of all, 80.0% in control, by the design's own bench) | release 1.1 run |
-| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; with `--release`, 28 | release 1.1 run |
-| tile setup and hold | not negative | +30.2 ps at SS, +12.3 ps at FF | release 1.1 run |
-| tile clock latency, pin to flop | at most 350 ps | 178.6 to 207.3 ps at SS (skew 28.7 ps), 129.3 to 151.0 ps at TT (21.7 ps), 102.2 to 120.0 ps at FF (17.8 ps) | `checks/clock_tree.tcl`, release 1.1 run (the tile is byte-identical to release 1.0's) |
-| tile hold buffers | under 8% of cell area | 4.47% | `checks/hold_buffers.tcl`, release 1.1 run |
-| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with `--release`, 30 | release 1.1 run |
-| engine setup | not negative at SS | +2.2 ps (release 1.0: +23.4 ps) | release 1.1 run |
-| engine power | recorded | 129.4 mW at TT on the workload | release 1.1 run |
-| engine hold | not negative at SS, TT and FF | +31.7 ps at SS, +16.1 ps at TT, +6.4 ps at FF, in both modes | release 1.1 run |
-| engine slew, capacitance, fanout | Liberty and SDC limits | pass (the hold stage's slew repair gave one scan flop the next drive strength and one inverter its LVT twin) | release 1.1 run |
-| engine clock latency and skew | 595 ps to any flop, 100 ps skew, tile pins within 20 ps at FF, tile pins at most 595 ps less the tiles' pin-to-flop latency | any flop at most 516.4 ps at SS, skew 91.7 ps at SS (64.1 ps at FF); tile pins 291.2 to 306.7 ps at SS against 385.1 ps; tile pins 13.9 ps apart at FF | `checks/clock_tree.tcl`, release 1.1 run |
-| flat timing across the hierarchy | not negative | setup +2.2 ps at SS; hold +29.3 ps at SS, +16.1 ps at TT, +6.4 ps at FF, in both modes | `checks/flat_timing.tcl`, release 1.1 run |
-| tile views against flat timing | within 10 ps | 0 of 10,464 slacks over 10 ps at SS, TT and FF in both modes, worst 6.3 ps (release 1.0 views on the release 1.0 engine: 6,501, 1,332 and 54 over, worst 53.1 ps) | `checks/model_vs_flat.tcl`, release 1.1 run |
-| engine hold buffers | under 8% of cell area | 5.73% (2,571 buffers) | `checks/hold_buffers.tcl`, release 1.1 run |
-| engine hand-off views against its own timing | within 10 ps, none optimistic | 0 of 516 ports over 10 ps or optimistic at SS, TT and FF | `make handoff-model-check`, commit 4f1e760 on the release 1.1 build |
-| SLVT share | at most 28% of cells | tile 1.2%, engine 0% | `checks/vt_share.py`, release 1.1 run |
-| engine static IR drop | at most 2% | 1.32% on VSS, 0.92% on VDD | release 1.1 run |
-| engine routing | no marker | 0 markers | release 1.1 run |
+| sustained input | at least 0.99 rows per cycle | 0.9922 | bench `+test=workload`; release 1.2 run |
+| bench, coverage | all runs pass, 90% lines and branches | all runs; engine 99.3% of lines, 98.5% of branches | release 1.2 run, both levels |
+| mutants caught | 85% of 30, 70% of 20 in control | passes at both levels (engine: 27 of 30 and 19 of 20 in control with the watches, 86.7% and 80.0% by the design's own bench) | release 1.2 run |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; with `--release`, 28 | release 1.2 run |
+| tile setup and hold | not negative | +30.2 ps at SS, +12.3 ps at FF | release 1.2 run |
+| tile clock latency, pin to flop | at most 350 ps | 178.6 to 207.3 ps at SS (skew 28.7 ps), 129.3 to 151.0 ps at TT (21.7 ps), 102.2 to 120.0 ps at FF (17.8 ps) | `checks/clock_tree.tcl`, release 1.2 run |
+| tile hold buffers | under 8% of cell area | 4.47% | `checks/hold_buffers.tcl`, release 1.2 run |
+| engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with `--release`, 30 | release 1.2 run |
+| engine setup | not negative at SS | +5.6 ps (release 1.1: +2.2 ps) | release 1.2 run |
+| engine power | recorded | 129.4 mW at TT on the workload | release 1.2 run |
+| engine hold | not negative at SS, TT and FF | +32.6 ps at SS, +17.0 ps at TT, +4.7 ps at FF, in both modes | release 1.2 run |
+| engine slew, capacitance, fanout | Liberty and SDC limits | pass, worst slew 305.5 ps at SS (the hold stage's slew repair split 17 nets by a buffer and gave 10 drivers a stronger cell) | release 1.2 run |
+| engine clock latency and skew | 595 ps to any flop, 100 ps skew, tile pins within 20 ps at FF, tile pins at most 595 ps less the tiles' pin-to-flop latency | any flop at most 507.7 ps at SS, skew 77.6 ps at SS (56.2 ps at FF); tile pins 277.4 to 297.3 ps at SS against 383.8 ps; tile pins 17.0 ps apart at FF; clock pin slew at most 52.9 ps at TT | `checks/clock_tree.tcl`, release 1.2 run |
+| flat timing across the hierarchy | not negative | setup +5.6 ps at SS; hold +28.8 ps at SS, +17.0 ps at TT, +4.7 ps at FF, in both modes | `checks/flat_timing.tcl`, release 1.2 run |
+| tile views against flat timing | within 10 ps | 0 of 10,464 slacks over 10 ps at SS, TT and FF in both modes, worst 5.5 ps (release 1.0 views on the release 1.0 engine: 6,501, 1,332 and 54 over, worst 53.1 ps) | `checks/model_vs_flat.tcl`, release 1.2 run |
+| engine hold buffers | under 8% of cell area | 5.11% (2,312 buffers) | `checks/hold_buffers.tcl`, release 1.2 run |
+| engine hand-off views against its own timing | within 10 ps, none optimistic | 0 of 516 ports over 10 ps or optimistic at SS, TT and FF | `make handoff-model-check`, commit e92181e on the release 1.2 build |
+| SLVT share | at most 28% of cells | tile 1.2%, engine 0% | `checks/vt_share.py`, release 1.2 run |
+| engine static IR drop | at most 2% | 1.31% on VSS (9.2 mV), 1.10% on VDD (7.7 mV) | release 1.2 run |
+| engine routing | no marker | 0 markers | release 1.2 run |
 | die area | tile 4,629 um2, engine 124,532 um2 | 4,628.4 and 124,531 um2 | sign-off goals |
 
 ## Status
 
-The RTL is frozen (commit a14861a). The reference model, the engine testbench, coverage and the mutation bars pass at both levels.
+The RTL is frozen (commit f4a9dc7). The reference model, the engine testbench, coverage and the mutation bars pass at both levels.
 
-- **Tile (`bge_tile`): signed off** in release 1.0 and again in release 1.1 (`--record` and `--release`).
-- **Engine (`bge_engine`): signed off** in release 1.0 and again in release 1.1 (`--record`, 29 checks, and `--release`, 30). Its setup margin at SS is +2.2 ps, on a bank-update adder path inside the top.
-- **Own checks** (`checks/`, `make own-checks`, 14): all 14 passed in the release 1.1 run, the tile views against flat timing included.
-- **Hand-off**: `make handoff` and `make handoff-model-check` pass on the release 1.1 build at commit 4f1e760, whose clean manifest is runs/release_1_1_handoff_manifest.txt.
+- **Tile (`bge_tile`): signed off** in releases 1.0, 1.1 and 1.2 (`--record` and `--release`).
+- **Engine (`bge_engine`): signed off** in releases 1.0, 1.1 and 1.2 (`--record`, 29 checks, and `--release`, 30). Its setup margin at SS is +5.6 ps and its hold margin at FF +4.7 ps.
+- **Own checks** (`checks/`, `make own-checks`, 14): all 14 passed in the release 1.2 run, the tile views against flat timing included.
+- **Hand-off**: `make handoff` and `make handoff-model-check` pass on the release 1.2 build at commit e92181e, whose clean manifest is runs/release_1_2_handoff_manifest.txt.
 
-`make ci` passed all 12 steps in 1,125 s at commit 9066d8f (a clean clone, beside the release 1.1 run's engine route).
+`make ci` passed all 12 steps in 857 s at commit fa45003 (a clean clone with an empty `HOME`, beside the engine's `--release` run).
 
 `make handoff` writes the hand-off views and their manifest, listed in the integration notes under Deliverables; `make handoff-model-check` times the engine's early and late Liberty views as a black box against the routed engine.
+
+## Release 1.2
+
+Release 1.2 is commit fa45003; the commits after it add only run records and documents. Against release 1.1 it changes:
+
+- **The `STATUS` crossing** (`rtl/ring_node.sv`). A compute reset wrote the reset value into the snapshot at its first edge while the ring side could still be copying it, so a read could return a torn word. The snapshot now changes only in a cycle in which request and acknowledge are both 0. An assertion in the ring node checks that rule in every simulation, and fails the compute-reset and bank-reuse runs of the engine testbench on the old status source.
+- **Function sign-off**: a second bench fails a `STATUS` read younger than the crossing's synchronizers allow. It catches engine control mutant 108 (the snapshot reloaded during the handshake), which sign-off's mutation check runs on a netlist without assertions.
+- **The hold stage** (`flow/bge_engine/hold.tcl`). The RTL change moved placement, and the routed engine read -16.0 ps of setup at SS, 94 pins over the slew limit and one flop's clock pin at 121.7 ps at TT. The stage now hangs a flop far from its trunk driver on the nearest leaf buffer, splits a net by a buffer where its wire or a driver with no stronger master makes the loads slow, and repairs paths under 5 ps of setup slack before the hold buffers.
+
+Results against release 1.1, from the release 1.2 run: engine setup +5.6 ps at SS (+2.2 ps), engine hold at FF +4.7 ps in sign-off and in flat timing (+6.4 ps), the tile views within 5.5 ps of flat timing (6.3 ps), and the tile's sign-off figures unchanged.
+
+Open after release 1.2:
+
+- hold at FF keeps +4.7 ps, under the hold stage's margin of 6 ps, since the stage times its new nets without extraction (+6.1 ps there)
+- the slew repair chains buffers on a weak driver whose own pin stays between its 310 ps target and the 320 ps limit (four on `_37984_`)
+- the `STATUS` age watch sees a fresher value only where the count changed 15 to 21 cycles before a read, once in the present cases, and as a second bench it does not count at a release, where mutant 108 stays a survivor of the design's own bench
 
 ## Release 1.1
 
@@ -101,7 +117,7 @@ The project needs, on PATH: the sign-off command `signoff` (the project's sign-o
 |---|---|
 | `make ci` | the test command: model and unit tests, the four-state reset test, the reStructuredText check, `signoff run --only lock,design,bench,coverage,mutants` on the engine and `lock,design,bench` on the tile, the tile through placement with its floorplan and scan check, and `signoff run --early` at both levels; ends with `N passed, M failed` |
 | `make tile-final tile-views` | the tile to GDS, LEF, Liberty at SS, TT and FF, netlist and pin order |
-| `make engine-final` | the engine to GDS and netlist, with the tile views; `make engine-eco` repairs on the extracted routed database by threshold-voltage swaps, and `make engine-hold` then gives the drivers of nets within 10 ps of the slew limit a stronger cell, inserts hold buffers and routes the touched nets |
+| `make engine-final` | the engine to GDS and netlist, with the tile views; `make engine-eco` repairs on the extracted routed database by threshold-voltage swaps, and `make engine-hold` then moves flops far from their clock driver to a leaf buffer, gives nets within 10 ps of the slew limit a stronger driver or a buffer, repairs setup under 5 ps, inserts hold buffers and routes the touched nets |
 | `make handoff` | the hand-off views, netlists, parasitics, constraints and manifest in `build/handoff` |
 | `make handoff-model-check` | times each corner's early and late hand-off Liberty views as a black box against the routed engine; fails when a port is more than 10 ps off or optimistic |
 | `make own-checks` | the project's own checks on the final databases of both levels |
