@@ -6,7 +6,7 @@ The ``STATUS`` snapshot crosses from ``clk`` to ``ring_clk`` by a four-phase han
 Mend and check
 --------------
 
-Commit f4a9dc7 loads ``status_data`` only in a cycle in which request and acknowledge are both 0, with the reset value in reset and the fresh snapshot out of it. A reset still drops the request at once, and the reset value follows once the handshake is at rest. An immediate assertion in ``ring_node`` (``status_held``) fails a simulation in which the snapshot changes after an edge at which the request or the acknowledge was up, from the first reset on. Synthesis reads the RTL with assertions ignored, and the two registers that feed the check are removed with it.
+Commit f4a9dc7 loads ``status_data`` only in a cycle in which request and acknowledge are both 0, with the reset value in reset and the fresh snapshot out of it. A reset still drops the request at once, and the reset value follows once the handshake is at rest. An immediate assertion in ``ring_node`` (``status_held``) fails a simulation in which the snapshot changes after an edge at which the request or the acknowledge was up, from the first reset on. Synthesis reads the RTL with assertions ignored, and the two registers that feed the check are removed with it. The engine's other crossings carry no data: the ``CONTROL`` clear is a request and an acknowledge, each into a two-flop synchronizer, and the resets pass synchronizers of their own clock.
 
 The engine testbench (``tests/run_bench``) with the check in place:
 

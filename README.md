@@ -63,6 +63,7 @@ Open after release 1.2:
 
 - hold at FF keeps +4.7 ps, under the hold stage's margin of 6 ps, since the stage times its new nets without extraction (+6.1 ps there)
 - the slew repair chains buffers on a weak driver whose own pin stays between its 310 ps target and the 320 ps limit (four on `_37984_`)
+- the hold stage reads flops' clock pins at the slowest corner against 65 ps, so a pin between sign-off's 60 ps at TT and 65 ps at SS would reach sign-off unrepaired (the worst in this run read 52.9 ps at TT)
 - the `STATUS` age watch sees a fresher value only where the count changed 15 to 21 cycles before a read, once in the present cases, and as a second bench it does not count at a release, where mutant 108 stays a survivor of the design's own bench
 
 ## Release 1.1
